@@ -1,12 +1,31 @@
-# Area targets of a built stage
+# Area, clock, floorplan and flat timing targets of a built stage
 
 TARGETS_STAGE ?= 6_final
 SLVT_MAX_PCT := 35
 
-.PHONY: targets
+# Clock limits of each level
+INSERTION_MAX_PS_rimu_ant := 350
+INSERTION_MAX_PS_rimu_axc := 595
+INSERTION_MAX_PS ?= $(INSERTION_MAX_PS_$(DESIGN))
+# The top sees a partition as a macro, so it counts the partition's own
+# insertion limit after its clock pin
+PARTITION_INSERTION_PS ?= 350
+SKEW_MAX_PS ?= 100
+OFFSET_MAX_PS ?= 150
+OFFSET_TOLERANCE_PS ?= 20
+CLOCK_OFFSETS ?= flow/offsets/$(DESIGN).tcl
+
+.PHONY: targets clocks
 
 # Judge the stage as it was built, without remaking it
 targets:
 	@mkdir -p $(LOGS)
 	DESIGN=$(DESIGN) TARGETS_DB=$(BUILD)/$(TARGETS_STAGE).odb HOLD_AREA_MAX_PCT=$(HOLD_AREA_MAX_PCT) \
 	    SLVT_MAX_PCT=$(SLVT_MAX_PCT) $(OPENROAD) flow/report_targets.tcl 2>&1 | tee $(LOGS)/targets_$(TARGETS_STAGE).log
+
+clocks:
+	@mkdir -p $(LOGS)
+	CLOCKS_DB=$(BUILD)/$(TARGETS_STAGE).odb CLOCK_OFFSETS=$(CLOCK_OFFSETS) \
+	    INSERTION_MAX_PS=$(INSERTION_MAX_PS) PARTITION_INSERTION_PS=$(PARTITION_INSERTION_PS) \
+	    SKEW_MAX_PS=$(SKEW_MAX_PS) OFFSET_MAX_PS=$(OFFSET_MAX_PS) OFFSET_TOLERANCE_PS=$(OFFSET_TOLERANCE_PS) \
+	    $(OPENROAD) flow/report_clocks.tcl 2>&1 | tee $(LOGS)/clocks_$(TARGETS_STAGE).log
