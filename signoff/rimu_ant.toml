@@ -44,3 +44,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops at the floorplan and the chains are stitched after global placement"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_rx_n"]
+modes = ["func"]
+reason = "each raw reset is sampled only by the three-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.write_pointer[4]", "u_fifo.read_gray", "u_fifo.read_pointer[4]", "u_fifo.drop_gray", "u_fifo.drop_binary[15]"]
+reason = "FIFO pointers and drop count in Gray code. Synthesis merges the top bit of each with the equal top bit of its binary count."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.flush_want", "u_fifo.flush_request", "u_fifo.flush_ack"]
+reason = "flush handshake levels, each held until the other side has answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].entry"]
+reason = "a FIFO word is written on the edge that steps the Gray write pointer over it, and the read side uses it only once the synchronized pointer shows it"

@@ -48,3 +48,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops at the floorplan and the chains are stitched after global placement"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_rx*_n"]
+to = ["u_ant*.rst_core_n", "u_ant*.rst_rx_n"]
+reason = "each partition synchronizes these resets inside, where the partition's sign-off judges them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+to = ["u_regport.u_core_reset_sync.sync_stage1"]
+reason = "the register port samples the raw core reset as a level and withholds the acknowledge while the core is in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_rx*_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each raw reset enters the top's logic through the three-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.request_level", "u_regfile.acknowledge_level"]
+reason = "request and acknowledge levels of the register port's four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.request_write", "u_regport.request_address", "u_regport.request_data", "u_regfile.response_data"]
+reason = "The requester holds the request fields while the request is high, and the core captures them only after the synchronized request level rises. The response is loaded with the acknowledge level and held until the next access."
