@@ -44,3 +44,50 @@ floorplan-targets:
 	FLOORPLAN_DB=$(BUILD)/$(TARGETS_STAGE).odb UTILIZATION_TARGET_PCT=$(UTILIZATION_TARGET_PCT) \
 	    UTILIZATION_TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT) CHANNEL_MAX_UM=$(CHANNEL_MAX_UM) \
 	    $(OPENROAD) flow/report_floorplan_targets.tcl 2>&1 | tee $(LOGS)/floorplan_targets_$(TARGETS_STAGE).log
+
+# Flat timing of the top with the partition's netlist in every copy. Name
+# other netlists and parasitics, such as the sign-off run's, by the FLAT_
+# settings; FLAT_CLOCKS=ideal times a netlist from before the clock tree.
+MODE ?= func
+CORNER ?= ss
+FLAT_TOP := rimu_axc
+FLAT_PARTITION := rimu_ant
+FLAT_TOP_NETLIST ?= build/$(FLAT_TOP)/6_final.v
+FLAT_PARTITION_NETLIST ?= build/$(FLAT_PARTITION)/6_final.v
+FLAT_TOP_SPEF ?= build/$(FLAT_TOP)/6_final.spef
+FLAT_PARTITION_SPEF ?= build/$(FLAT_PARTITION)/6_final.spef
+FLAT_SDC ?= constraints/$(FLAT_TOP).$(MODE).sdc
+FLAT_REPORT ?= build/$(FLAT_TOP)/reports/flat_$(MODE)_$(CORNER).rpt
+FLAT_SLACK_MIN_PS ?= 0
+FLAT_CLOCKS ?= propagated
+STA := sta -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: flat flat-all
+
+ifeq ($(LEVEL),$(FLAT_TOP))
+
+flat:
+	@mkdir -p $(LOGS)
+	FLAT_MODE=$(MODE) FLAT_CORNER=$(CORNER) FLAT_TOP=$(FLAT_TOP) FLAT_PARTITION=$(FLAT_PARTITION) \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_SDC=$(FLAT_SDC) \
+	    FLAT_REPORT=$(FLAT_REPORT) FLAT_SLACK_MIN_PS=$(FLAT_SLACK_MIN_PS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	    $(STA) flow/flat_timing.tcl 2>&1 | tee $(LOGS)/flat_$(MODE)_$(CORNER).log
+
+# Run every mode and corner, each in its own session, and fail at the end
+flat-all:
+	status=0; \
+	for mode in func shift; do \
+	    for corner in ss ff; do \
+	        $(MAKE) --no-print-directory flat MODE=$$mode CORNER=$$corner || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+else
+
+# Time with the top's settings, which name its macros
+flat flat-all:
+	$(MAKE) --no-print-directory LEVEL=$(FLAT_TOP) $@
+
+endif

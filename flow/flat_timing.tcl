@@ -1,0 +1,166 @@
+# Flat timing across the hierarchy
+
+set failures 0
+
+# Stop on an input that cannot be judged
+proc give_up {message} {
+    puts "FAIL  $message"
+    puts "FAIL: flat timing not judged"
+    exit 1
+}
+
+# Report one finding and count a failure
+proc judge {passed label detail} {
+    global failures
+    if {$passed} {
+        puts "ok    $label: $detail"
+    } else {
+        puts "FAIL  $label: $detail"
+        incr failures
+    }
+}
+
+foreach name {FLAT_MODE FLAT_CORNER FLAT_TOP FLAT_PARTITION FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST
+        FLAT_TOP_SPEF FLAT_PARTITION_SPEF FLAT_SDC FLAT_REPORT FLAT_SLACK_MIN_PS FLAT_CLOCKS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        give_up "setting $name is missing"
+    }
+}
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set top $::env(FLAT_TOP)
+set partition $::env(FLAT_PARTITION)
+if {$corner ni {ss ff}} {
+    give_up "corner $corner is neither ss nor ff"
+}
+if {$::env(FLAT_CLOCKS) ni {propagated ideal}} {
+    give_up "clocks $::env(FLAT_CLOCKS) are neither propagated nor ideal"
+}
+foreach name {FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST FLAT_TOP_SPEF FLAT_PARTITION_SPEF FLAT_SDC} {
+    if {![file exists $::env($name)]} {
+        give_up "$::env($name) does not exist"
+    }
+}
+puts "Flat timing of $top, mode $mode, corner $corner, clocks $::env(FLAT_CLOCKS)"
+
+# Read the kit's Liberty of the corner. The partition's own timing views
+# stay out, so that it is timed from its netlist.
+source flow/libraries.tcl
+set kit_corner [string toupper $corner]
+suppress_msg 1212
+suppress_msg 1111
+foreach file [concat [cell_libs $kit_corner] $macro_libs] {
+    puts "Reading $file"
+    read_liberty $file
+}
+
+# Link the top with the partition's netlist
+puts "Reading $::env(FLAT_PARTITION_NETLIST)"
+read_verilog $::env(FLAT_PARTITION_NETLIST)
+puts "Reading $::env(FLAT_TOP_NETLIST)"
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design $top
+set instances {}
+foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] eq $partition} {
+        lappend instances [get_full_name $cell]
+    }
+}
+if {[llength $instances] == 0} {
+    give_up "$top holds no instance of $partition"
+}
+foreach instance $instances {
+    set inside [llength [get_cells -quiet $instance/*]]
+    if {$inside == 0} {
+        give_up "$instance is not linked to the netlist of $partition"
+    }
+    puts "$instance: $partition with $inside cells"
+}
+
+# Read the constraints with the tree's clocks. The SDC picks its reference
+# registers before the wires are read, near enough to the mean arrival.
+set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
+puts "Reading $::env(FLAT_SDC)"
+read_sdc $::env(FLAT_SDC)
+
+# Annotate the wires of the top and of each partition copy. Read each SPEF
+# once and after the SDC: the SDC's loads are timed wrongly when they come
+# after the SPEF, and a second read_spef after timing doubles the wire
+# capacitance of the partition's nets.
+puts "Reading $::env(FLAT_TOP_SPEF)"
+read_spef $::env(FLAT_TOP_SPEF)
+foreach instance $instances {
+    puts "Reading $::env(FLAT_PARTITION_SPEF) into $instance"
+    read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
+}
+
+# Count drivers without full parasitics. The tree's dummy loads drive no
+# net, and the report lists them too, so count only drivers with a load.
+proc loaded {pin} {
+    set net [$pin net]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {![get_property $load is_hierarchical]} {
+            return 1
+        }
+    }
+    return 0
+}
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    give_up "cannot read the parasitic annotation report:\n$annotation"
+}
+set missing {}
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        give_up "cannot find driver $name of the parasitic annotation report"
+    }
+    if {[loaded $pin]} {
+        lappend missing $name
+    }
+}
+foreach name [lrange $missing 0 9] {
+    puts "      no parasitics at $name"
+}
+judge [expr {[llength $missing] == 0}] "parasitics $mode $corner" \
+    "[llength $missing] loaded drivers without full parasitics (limit 0); $unannotated unannotated and $partial partially annotated in all"
+
+# Slack and total negative slack
+puts "Timing the flat design"
+set limit $::env(FLAT_SLACK_MIN_PS)
+foreach {check side} {setup max hold min} {
+    set worst [worst_slack -$side]
+    set total [total_negative_slack -$side]
+    if {![string is double -strict $worst] || ![string is double -strict $total] || abs($worst) > 1e20} {
+        give_up "no $check slack in $mode at $corner"
+    }
+    judge [expr {$worst >= $limit}] "$check $mode $corner" \
+        [format "WNS %.1f ps, TNS %.1f ps (limit %.1f ps)" $worst $total $limit]
+}
+
+# Worst paths
+file mkdir [file dirname $::env(FLAT_REPORT)]
+sta::redirect_file_begin $::env(FLAT_REPORT)
+puts "Flat timing of $top, mode $mode, corner $corner, clocks $::env(FLAT_CLOCKS)"
+puts "$unannotated drivers unannotated, $partial partially, [llength $missing] of them with a load"
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay min -group_path_count 20 -format end
+report_checks -path_delay max -fields {slew capacitance fanout}
+report_checks -path_delay min -fields {slew capacitance fanout}
+sta::redirect_file_end
+puts "Wrote $::env(FLAT_REPORT)"
+
+# Verdict
+if {$failures > 0} {
+    puts "FAIL: $failures flat timing targets of $top missed in $mode at $corner"
+    exit 1
+}
+puts "PASS: flat timing of $top in $mode at $corner"
