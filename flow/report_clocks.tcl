@@ -121,11 +121,6 @@ if {$routed} {
     estimate_parasitics -placement
 }
 
-# Find a pin by its database name, in which brackets are escaped
-proc find_pin {name} {
-    return [get_pins -quiet $name]
-}
-
 # Latency of one clock pin: {corner {middle late}} in ps
 proc pin_latency {pin edge} {
     global clock_name
@@ -167,10 +162,11 @@ foreach pin [sta::all_registers -clock_pins] {
 
 # Latency at every clock gate. Its clock pin is a sink of the tree as well,
 # because its enable is timed there, so it counts in the skew but not in the
-# mean arrival.
+# mean arrival. The database escapes brackets in names, so its names serve
+# as patterns as they are.
 set gates {}
 foreach name $gate_pins {
-    set pin [find_pin $name]
+    set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} {
         give_up "no pin $name in the timing graph"
     }
@@ -192,12 +188,13 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set partition [expr {[$inst findITerm $clock_name] ne "NULL"}]
     set pin_name [expr {$partition ? $clock_name : "clk"}]
-    set pin [find_pin [$inst getName]/$pin_name]
+    set pin [get_pins -quiet [$inst getName]/$pin_name]
     if {[llength $pin] == 0} continue
     set times [pin_latency $pin rise]
-    if {$times eq ""} {
+    if {$times eq "" && $partition} {
         give_up "no $clock_name latency at [$inst getName]/$pin_name"
     }
+    if {$times eq ""} continue
     dict set macro_pins [get_full_name $pin] [list $partition $times]
 }
 puts "[dict size $macro_pins] macro clock pins on $clock_name"
