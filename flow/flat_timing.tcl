@@ -77,6 +77,24 @@ foreach instance $instances {
     puts "$instance: $partition with $inside cells"
 }
 
+# Refuse black boxes, which would drop their paths. Tap and fill cells have
+# no timing view, so they may stay in a netlist.
+set unknown {}
+set physical 0
+foreach cell [get_cells -hierarchical *] {
+    if {![$cell is_leaf] || [$cell liberty_cell] ne "NULL"} continue
+    set reference [get_property $cell ref_name]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $reference]} {
+        incr physical
+    } else {
+        dict incr unknown $reference
+    }
+}
+if {[dict size $unknown] > 0} {
+    give_up "cells without a timing view: [lrange $unknown 0 19]"
+}
+puts "$physical tap and fill cells without a timing view left out"
+
 # Read the constraints with the tree's clocks. The SDC picks its reference
 # registers before the wires are read, near enough to the mean arrival.
 set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
