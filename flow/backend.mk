@@ -10,9 +10,12 @@ BLOCK_GDS := $(BLOCK_LEFS:.lef=.gds)
 export HOLD_MARGIN_PS
 
 CTS_SETTINGS := SETUP_MARGIN_PS HOLD_MARGIN_PS DONT_USE BLOCK_LIBS_SS BLOCK_LIBS_FF
+# A level with a trunk of its own has its own clock tree script
+CTS_SCRIPT := $(firstword $(wildcard flow/$(DESIGN).cts.tcl) flow/cts.tcl)
+CTS_FILES := $(CTS_SCRIPT) $(wildcard flow/$(DESIGN).trunk.tcl)
 $(call stamp,scan,,flow/scan.tcl)
 $(call stamp,stitch,,flow/stitch.tcl)
-$(call stamp,cts,$(CTS_SETTINGS),flow/cts.tcl $(LOAD_FILES) $(SDC_FILES))
+$(call stamp,cts,$(CTS_SETTINGS) $(CTS_LEVEL_SETTINGS),$(CTS_FILES) $(LOAD_FILES) $(SDC_FILES))
 $(call stamp,global_route,$(CTS_SETTINGS),flow/global_route.tcl $(LOAD_FILES) $(SDC_FILES))
 $(call stamp,route,,flow/route.tcl $(LOAD_FILES))
 $(call stamp,finish,,flow/finish.tcl $(LOAD_FILES))
@@ -31,7 +34,7 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/scan
 $(BUILD)/4_1_global_place.odb: $(STAMPS)/stitch
 
 $(BUILD)/5_1_cts.odb: $(BUILD)/4_place.odb $(STAMPS)/cts
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_1_cts.log
+	$(OPENROAD) $(CTS_SCRIPT) 2>&1 | tee $(LOGS)/5_1_cts.log
 
 $(BUILD)/5_2_global_route.odb: $(BUILD)/5_1_cts.odb $(STAMPS)/global_route
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_2_global_route.log

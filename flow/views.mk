@@ -39,8 +39,11 @@ views: $(PARTITION_VIEWS)
 $(PARTITION_VIEWS) &: $(VIEW_INPUTS)
 	$(MAKE) LEVEL=$(PARTITION) views
 
-# Rebuild the top's stages on new views and on changes to its own hooks
-$(BUILD)/2_floorplan.odb: $(PARTITION_VIEWS) $(wildcard flow/$(DESIGN).macros.tcl)
+# Rebuild the top's stages when the views' content changes, and on changes
+# to its own hooks. The stamp is taken as make starts, so views that one
+# call rewrites reach the top's stamp in the next call.
+$(call stamp,views,,$(PARTITION_VIEWS))
+$(BUILD)/2_floorplan.odb: $(STAMPS)/views $(wildcard flow/$(DESIGN).macros.tcl) | $(PARTITION_VIEWS)
 $(BUILD)/3_pdn.odb: $(wildcard flow/$(DESIGN).pdn.tcl)
 
 endif

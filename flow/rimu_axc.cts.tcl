@@ -1,0 +1,142 @@
+# Top clock tree and timing repair
+
+source flow/load.tcl
+
+load_stage $build/4_place.odb
+set block [ord::get_db_block]
+source flow/rimu_axc.trunk.tcl
+
+# Take the banks off the tree builder's nets. It would clock them from a
+# macro tree well ahead of the registers; each gets its own buffer beside
+# its clock pin once the register tree is built.
+set bank_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set iterm [$inst findITerm clk]
+    lappend bank_clocks [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+}
+
+# Take the partitions' clock pins off for the trunk
+trunk_detach
+
+# Build the register tree of BUFx12 buffers. The builder pads the free
+# registers to match the gated branches, which costs insertion delay but
+# was 170 ps better in setup and 90 ps in hold than without the padding.
+set clock_buffer BUFx12_ASAP7_75t_$primary_tag
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+    -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Follow a clock net up through the tree's buffers to the net they start from
+proc tree_root {net} {
+    while {1} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Give each bank a buffer of its own beside the nearest leaf buffer of its
+# clock, fed from that leaf's input, so that the bank is clocked with the
+# leaf's registers and not behind their load and the wire to its pin
+set count 0
+foreach entry $bank_clocks {
+    lassign $entry iterm net_name
+    lassign [$iterm getAvgXY] ok bank_x bank_y
+    set best NULL
+    set best_distance 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver NULL
+        set flops 0
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            } elseif {[string match SDFH* [[[$candidate getInst] getMaster] getName]]} {
+                incr flops
+            }
+        }
+        if {$flops == 0 || $driver eq "NULL"} continue
+        if {![string match BUF* [[$driver getMaster] getName]]} continue
+        if {[[tree_root $net] getName] ne $net_name} continue
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $bank_x) + abs($y - $bank_y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        error "no leaf of $net_name for bank [[$iterm getInst] getName]"
+    }
+    incr count
+    set buffer [odb::dbInst_create $block [$best getMaster] clk_bank_buffer$count]
+    lassign [$best getLocation] leaf_x leaf_y
+    place_on_row $buffer [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set net [odb::dbNet_create $block clk_bank$count]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+}
+
+# Build the trunk and balance the levels
+trunk_build
+
+# Time the built tree with the port budgets it gives. Leave scan_en free,
+# so that hold repair covers the shift paths too.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+unset_case_analysis [get_ports scan_en]
+repair_design
+report_slack 5_1_cts_before_repair
+report_clock_latency -digits 1 > $reports/5_1_cts_clock_before_repair.rpt
+if {[info exists ::env(CTS_STOP_BEFORE_REPAIR)]} {
+    write_db $build/5_1_cts_before_repair.odb
+    exit
+}
+
+# Repair setup, then hold at both corners with a margin for the 4 to 6 ps
+# that a partition loses inside the top
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report slack, skew and insertion delay
+estimate_parasitics -placement
+report_slack 5_1_cts
+set clock_report $reports/5_1_cts_clock.rpt
+report_clock_latency -digits 1 > $clock_report
+report_clock_skew -digits 1 >> $clock_report
+set channel [open $clock_report a]
+foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    foreach corner {ss ff} {
+        puts $channel [format "%s %s: mean register clock arrival %.1f ps" \
+            $name $corner [mean_clock_arrival $name $corner]]
+    }
+}
+foreach antenna {0 1 2 3} {
+    foreach corner {ss ff} {
+        puts $channel [format "u_ant%d/clk_core %s: arrival %.1f ps" $antenna $corner \
+            [clock_pin_arrival u_ant$antenna/clk_core clk_core $corner]]
+    }
+}
+close $channel
+puts [exec cat $clock_report]
+report_design_area
+
+global_connect
+write_db $build/5_1_cts.odb

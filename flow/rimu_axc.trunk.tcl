@@ -1,0 +1,221 @@
+# Top clock trunk and register tree delay
+
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$primary_tag]
+set delay_master $trunk_master
+set trunk_cells {}
+
+# Take the partitions' clock pins off the tree builder's nets
+proc trunk_detach {} {
+    global partition_clocks
+    set partition_clocks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "rimu_ant"} continue
+        foreach pin {clk_core clk_rx} {
+            set iterm [$inst findITerm $pin]
+            lappend partition_clocks [list $iterm [[$iterm getNet] getName]]
+            $iterm disconnect
+        }
+    }
+}
+
+# Put a cell on the row and site nearest to a point
+proc place_on_row {inst x y} {
+    set x [ord::microns_to_dbu $x]
+    set y [ord::microns_to_dbu $y]
+    set width [[$inst getMaster] getWidth]
+    set best NULL
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+        set distance [expr {abs([$box yMin] - $y) + abs($row_x - $x)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $row
+            set best_distance $distance
+            set best_x $row_x
+        }
+    }
+    if {$best eq "NULL"} {
+        error "no row for [$inst getName]"
+    }
+    lassign [$best getOrigin] row_x row_y
+    set site [[$best getSite] getWidth]
+    set x [expr {$row_x + $site * int(($best_x - $row_x) / $site)}]
+    $inst setOrient [$best getOrient]
+    $inst setLocation $x $row_y
+}
+
+proc trunk_buffer {master name x y input} {
+    global trunk_cells
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    place_on_row $inst $x $y
+    $inst setPlacementStatus FIRM
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    lappend trunk_cells $inst
+    return $output
+}
+
+proc trunk_point {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Late arrival of a clock's rising edge at a pin, in ps
+proc clock_pin_arrival {pin_name clock corner} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[lindex [get_pins $pin_name] 0] vertices] 0]
+    set times [::clock_arrival::edges $vertex rise max]
+    return [expr {1e12 * [dict get $times [list $clock $corner rise]]}]
+}
+
+# Build the symmetric two-level trunk from the clk_core port to the four
+# partition clock pins, with repeaters at most 66 um apart on each arm
+proc trunk_core {} {
+    global partition_clocks trunk_master
+    set block [ord::get_db_block]
+    set pins {}
+    foreach entry $partition_clocks {
+        lassign $entry iterm net_name
+        if {$net_name ne "clk_core"} continue
+        lappend pins [list {*}[trunk_point $iterm] $iterm]
+    }
+    set pins [lsort -real -index 0 $pins]
+    if {[llength $pins] != 4} {
+        error "trunk: [llength $pins] partition clk_core pins, expected 4"
+    }
+
+    # Check the symmetry of the pins about the centre
+    lassign [lindex $pins 0] x0 pin_y
+    lassign [lindex $pins 1] x1
+    lassign [lindex $pins 2] x2
+    lassign [lindex $pins 3] x3
+    set centre [expr {($x0 + $x3) / 2.0}]
+    if {abs(($x1 + $x2) / 2.0 - $centre) > 0.5} {
+        error "trunk: partition pins are not symmetric about x = $centre um"
+    }
+    set trunk_y [expr {$pin_y + 6.0}]
+
+    # Root at the centre, then repeaters out to the middle of each half
+    set root [trunk_buffer $trunk_master clk_trunk_root $centre $trunk_y [$block findNet clk_core]]
+    foreach side {west east} half [list [expr {($x0 + $x1) / 2.0}] [expr {($x2 + $x3) / 2.0}]] \
+        pair [list [lrange $pins 0 1] [lrange $pins 2 3]] {
+        set arm [expr {$half - $centre}]
+        set steps [expr {int(ceil(abs($arm) / 66.0))}]
+        set net $root
+        for {set step 1} {$step <= $steps} {incr step} {
+            set x [expr {$centre + $arm * $step / $steps}]
+            set net [trunk_buffer $trunk_master clk_trunk_${side}_$step $x $trunk_y $net]
+        }
+
+        # Two equal branches from the middle of the half, one repeater each
+        foreach pin $pair branch {0 1} {
+            lassign $pin pin_x pin_y iterm
+            set x [expr {($half + $pin_x) / 2.0}]
+            set leaf [trunk_buffer $trunk_master clk_trunk_${side}_leaf$branch $x $trunk_y $net]
+            $iterm connect $leaf
+        }
+    }
+}
+
+# Join each partition's clk_rx pin to its port, which lies just below it
+proc trunk_rx {} {
+    global partition_clocks
+    set block [ord::get_db_block]
+    foreach entry $partition_clocks {
+        lassign $entry iterm net_name
+        if {$net_name eq "clk_core"} continue
+        $iterm connect [$block findNet $net_name]
+    }
+}
+
+# Delay the early side of a clock, its register tree or its partition
+# branch, until the top's registers arrive with the partitions' registers,
+# so that the partitions' port budgets, which count from their own mean
+# arrival, hold at the top as they stand
+proc balance_levels {clock partition_pins partition_arrival} {
+    global delay_master
+    set block [ord::get_db_block]
+    set port [$block findBTerm $clock]
+    set port_net [$port getNet]
+
+    # Split the port net's loads into the two sides
+    set registers {}
+    set partitions {}
+    foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match clk_trunk_* [$inst getName]] || [[$inst getMaster] isBlock]} {
+            lappend partitions $iterm
+        } else {
+            lappend registers $iterm
+        }
+    }
+
+    # Add buffers next to the early side's loads until the gap would change
+    # sign, one at a time, since each buffer also unloads the port net
+    set pin [lindex $partition_pins 0]
+    set gap [expr {[clock_pin_arrival $pin $clock ss] + $partition_arrival - [mean_clock_arrival $clock ss]}]
+    set side [expr {$gap > 0 ? 1 : -1}]
+    set count 0
+    set step 25.0
+    while {$side * $gap > $step / 2.0} {
+        if {$count >= 40} {
+            error "$clock: the levels do not balance after $count delay buffers"
+        }
+        incr count
+        set net [odb::dbNet_create $block ${clock}_delay$count]
+        $net setSigType CLOCK
+        if {$side > 0} {
+            set loads $registers
+        } else {
+            set loads $partitions
+        }
+        lassign [[lindex $loads 0] getAvgXY] ok x y
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set inst [odb::dbInst_create $block $delay_master ${clock}_delay_buffer$count]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $port_net
+        [$inst findITerm Y] connect $net
+        if {$side > 0} {
+            set registers [list [$inst findITerm A]]
+        } else {
+            set partitions [list [$inst findITerm A]]
+        }
+        estimate_parasitics -placement
+        set previous $gap
+        set gap [expr {[clock_pin_arrival $pin $clock ss] + $partition_arrival - [mean_clock_arrival $clock ss]}]
+        set step [expr {max(abs($previous - $gap), 1.0)}]
+        puts [format "%s: gap %.1f ps after %d delay buffers" $clock $gap $count]
+    }
+    set mean [mean_clock_arrival $clock ss]
+    puts [format "%s: %d delay buffers, register mean %.1f ps at SS, %.1f ps at FF" \
+        $clock $count $mean [mean_clock_arrival $clock ff]]
+    foreach pin $partition_pins {
+        puts [format "%s: %s at %.1f ps SS, %.1f ps FF" $clock $pin \
+            [clock_pin_arrival $pin $clock ss] [clock_pin_arrival $pin $clock ff]]
+    }
+}
+
+proc trunk_build {} {
+    global trunk_cells
+    trunk_core
+    trunk_rx
+    detailed_placement
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set pins {}
+    foreach antenna {0 1 2 3} {
+        lappend pins u_ant$antenna/clk_core
+    }
+    balance_levels clk_core $pins $::env(PARTITION_CORE_ARRIVAL_PS)
+    foreach antenna {0 1 2 3} {
+        balance_levels clk_rx$antenna u_ant$antenna/clk_rx $::env(PARTITION_RX_ARRIVAL_PS)
+    }
+    detailed_placement
+}
