@@ -102,4 +102,7 @@ clean:
 
 help:
 	@echo "make [LEVEL=rimu_ant|rimu_axc] synth floorplan pdn global_place place"
+	@echo "make [LEVEL=...] cts global_route route finish gds views picture"
+	@echo "make LEVEL=... targets | clocks | floorplan-targets TARGETS_STAGE=..."
+	@echo "make flat MODE=func|shift CORNER=ss|ff | flat-all"
 	@echo "make ci-place | check-floorplan | trial | clean"

@@ -76,6 +76,9 @@ levels. It takes about 20 minutes on 15 cores.
 | `make trial` | trial synthesis of the partition at 8, 9 and 10 systolic cells |
 | `make LEVEL=... picture` | the layout picture of a stage into `runs/images/` |
 | `make LEVEL=... targets TARGETS_STAGE=...` | hold-buffer area and SLVT share of a built stage against their limits |
+| `make LEVEL=... clocks TARGETS_STAGE=...` | insertion delay, skew and scheduled offsets of a built stage at SS and FF |
+| `make LEVEL=... floorplan-targets TARGETS_STAGE=...` | utilization and plain-channel widths of a built stage |
+| `make flat MODE=... CORNER=...` | flat timing of the top with the partition's netlist and parasitics in every copy |
 | `bash tests/scan/run.sh` | scan shift through every chain of a netlist |
 | `bash tests/fourstate/run.sh` | four-state simulation after reset |
 
