@@ -5,9 +5,13 @@ source flow/load.tcl
 set ::clock_tree_built 1
 load_stage $build/5_3_route.odb
 
-# Fill every row gap with plain fill. Decap after routing can break the
-# spacing to wires.
-set fillers [list FILLER_ASAP7_75t_$primary_tag FILLERxp5_ASAP7_75t_$primary_tag]
+# Fill every row gap with plain fill of every flavour in use, since the
+# filler placement matches each gap's implant. Decap after routing can break
+# the spacing to wires.
+set fillers {}
+foreach vt $vt_list {
+    lappend fillers FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt]
+}
 filler_placement $fillers
 global_connect
 check_placement -verbose
