@@ -107,9 +107,11 @@ if {[info exists ::env(CTS_STOP_BEFORE_REPAIR)]} {
 }
 
 # Repair setup, then hold at both corners with a margin for the 4 to 6 ps
-# that a partition loses inside the top
+# that a partition loses inside the top. About 1,700 bank pins, which need
+# 50 ps of hold, and 3,300 scan inputs miss hold after the tree, which is
+# more buffers than the default cap of a fifth of the instances allows.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 60
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -96,3 +96,32 @@ foreach antenna {0 1 2 3} {
 foreach inst $banks {
     $inst setPlacementStatus FIRM
 }
+
+# Keep each antenna's writer and ingress registers in a band over its own
+# slice, from the partition's north edge to a little above the banks' clock
+# and data pins. The placer otherwise pulls them toward the centre, and the
+# partition's output budget then goes to wire. The placer keeps every other
+# cell out of the bands, so the corridor above them stays open.
+set band_y0 [expr {$core_y0 + [ord::dbu_to_microns [[$partition(0) getMaster] getHeight]]}]
+set band_y1 [expr {$core_y0 + $bank_height + 12.0}]
+for {set antenna 0} {$antenna < 4} {incr antenna} {
+    set x0 [expr {$region_east + $antenna * $slice_width}]
+    set region [odb::dbRegion_create $block slice$antenna]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $band_y0] \
+        [ord::microns_to_dbu [expr {$x0 + $slice_width}]] [ord::microns_to_dbu $band_y1]
+    set group [odb::dbGroup_create $region slice$antenna]
+    set members 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp "^(antenna\\\\?\\\[$antenna\\\\?\\\]\\.u_writer|ingress\\\\?\\\[$antenna\\\\?\\\])\\." $name]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts [format "Region slice%d: x %.3f to %.3f um, y %.3f to %.3f um, %d registers" \
+        $antenna $x0 [expr {$x0 + $slice_width}] $band_y0 $band_y1 $members]
+    if {$members == 0} {
+        error "no registers of antenna $antenna for its slice region"
+    }
+}

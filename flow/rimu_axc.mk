@@ -46,11 +46,11 @@ export PLACE_DENSITY := 0.60
 export SETUP_MARGIN_PS := 0
 
 # Clock tree
-# The partitions' mean register arrival from their clock pins at SS, from
-# the routed partition's clock report, sets where the top's registers are
-# clocked.
-export PARTITION_CORE_ARRIVAL_PS := 260
-export PARTITION_RX_ARRIVAL_PS := 150
+# The partition's mean register arrival from its clock pins at SS, from the
+# routed partition's final report, sets where the top's registers are
+# clocked
+export PARTITION_CORE_ARRIVAL_PS := 197
+export PARTITION_RX_ARRIVAL_PS := 153
 CTS_LEVEL_SETTINGS := PARTITION_CORE_ARRIVAL_PS PARTITION_RX_ARRIVAL_PS
 
 # Targets

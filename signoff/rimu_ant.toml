@@ -66,3 +66,9 @@ reason = "flush handshake levels, each held until the other side has answered"
 scheme = "qualified"
 from = ["u_fifo.g_entry[*].entry"]
 reason = "a FIFO word is written on the edge that steps the Gray write pointer over it, and the read side uses it only once the synchronized pointer shows it"
+
+# Unused register port bits
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "addresses are byte addresses of 32-bit registers, so bits 1:0 are ignored, and no register has a field in bits 15:13"
