@@ -18,14 +18,16 @@ $(call stamp,stitch,,flow/stitch.tcl)
 $(call stamp,cts,$(CTS_SETTINGS) $(CTS_LEVEL_SETTINGS),$(CTS_FILES) $(LOAD_FILES) $(SDC_FILES))
 $(call stamp,global_route,$(CTS_SETTINGS),flow/global_route.tcl $(LOAD_FILES) $(SDC_FILES))
 $(call stamp,route,,flow/route.tcl $(LOAD_FILES))
+$(call stamp,eco,,flow/eco.tcl $(LOAD_FILES))
 $(call stamp,finish,,flow/finish.tcl $(LOAD_FILES))
 $(call stamp,gds,CELL_GDS CELL_LEFS,$(KLAYOUT_DIR)/asap7.lyt)
 
-.PHONY: cts global_route route finish gds
+.PHONY: cts global_route route eco finish gds
 
 cts: $(BUILD)/5_1_cts.odb
 global_route: $(BUILD)/5_2_global_route.odb
 route: $(BUILD)/5_3_route.odb
+eco: $(BUILD)/5_4_eco.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -42,7 +44,12 @@ $(BUILD)/5_2_global_route.odb: $(BUILD)/5_1_cts.odb $(STAMPS)/global_route
 $(BUILD)/5_3_route.odb: $(BUILD)/5_2_global_route.odb $(STAMPS)/route
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_3_route.log
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/5_3_route.odb $(STAMPS)/finish
+# Repair what routing left of slew, capacitance and fanout, on nets that
+# case analysis hid from the earlier repairs too
+$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_route.odb $(STAMPS)/eco
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/5_4_eco.odb $(STAMPS)/finish
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 # Stream the layout with the cells as instances. The layout's LEF paths in
