@@ -319,18 +319,22 @@ corners and the routed trunk.
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every partition port is registered inside the partition, and every top flop
-that faces a partition port sits within 20 um of it, on the top's tree at
-about the partition pin's arrival. Inside the partition the mean register
-arrival is about 250 ps after the clock pin. Seen from the partition's mean
-arrival, a top flop therefore launches about 250 ps early and captures
-about 250 ps early. The partition's budgets, counted from its own mean
-register arrival, are input 30% and output 30% of the period (305 ps). The
-top's facing flop then has about 1017 - 305 - 250 = 460 ps for its own
-launch or capture across 20 um, which covers the clock-to-output time and
-the wire with a wide margin. Hold at the partition inputs is met by
-scheduling the partition's port flops early (see the skew schedule, once the
-clock trees are built).
+Every partition port is registered inside the partition. The top clocks its
+own registers at the partitions' mean register arrival: the trunk reaches
+the partition clock pins, and the partition's tree adds its own mean
+arrival (197 ps at SS in the routed partition), so a top register and a
+partition register see the same edge within the skew of the two trees. The
+partition's budgets, counted from its own mean register arrival, are input
+30% and output 30% of the period (305 ps), and they hold at the top as
+they stand. The top's side of each port path then has 305 ps at least, and
+hold at the partition's inputs is met by the partition's own repair, which
+took a minimum input delay of zero from its mean arrival.
+
+The ring writer decodes ``pk_*`` before its first register (the write plan
+adds the ring base to the ring's row), so its side of those paths is logic
+as well as wire. Each antenna's writer and ingress registers are kept in a
+placement region over their own slice, in a band from the partition's north
+edge to 12 um above the banks.
 
 Power
 -----

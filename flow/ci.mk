@@ -17,10 +17,10 @@ ci-fourstate:
 	BUILD=$(CURDIR)/$(CI_OUT)/fourstate bash tests/fourstate/run.sh
 
 ci-function-ant:
-	signoff run signoff/rimu_ant.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/rimu_ant_function
+	signoff run signoff/rimu_ant.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/rimu_ant_function
 
 ci-function-axc:
-	signoff run signoff/rimu_axc.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/rimu_axc_function
+	signoff run signoff/rimu_axc.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/rimu_axc_function
 
 # Place the partition, hold it to its floorplan, judge its constraints and
 # write the views that the top's early run reads
