@@ -6,12 +6,13 @@ set ::clock_tree_built 1
 load_stage $build/5_3_route.odb
 set block [ord::get_db_block]
 
-# Time on the routed wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-
 # Free scan_en and test_mode, whose case analysis in the constraints keeps
-# repair_design off their nets, so that their fanout gets buffered too
+# repair_design off their nets, so that their fanout gets buffered too.
+# Extraction would drop the router's patches from the block, so the repair
+# judges placement estimates and the routed wires are extracted only once
+# the database is written.
 unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_4_eco_before.rpt
 
 # Note every cell's place, to find what the repair moves
@@ -21,10 +22,9 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, capacitance and fanout, and legalize
-# The incremental global route can't give every net's parasitics (RSZ-0074),
-# so the repair judges placement estimates
+# Repair on placement estimates, since the incremental global route can't
+# give every net's parasitics (RSZ-0074)
 global_route -start_incremental
-estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
@@ -59,9 +59,10 @@ if {[file exists $reports/5_4_eco_drc.rpt]} {
 }
 puts "ECO: $markers markers left"
 
-# Report what is left
+global_connect
+write_db $build/5_4_eco.odb
+
+# Report what is left on the extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_4_eco_after.rpt
 puts [exec cat $reports/5_4_eco_after.rpt]
-global_connect
-write_db $build/5_4_eco.odb

@@ -9,3 +9,8 @@ picture: $(BUILD)/$(PICTURE_STAGE).odb
 	@mkdir -p $(REPORTS)
 	PICTURE_DB=$< PICTURE_BOXES=$(REPORTS)/$(PICTURE_STAGE)_boxes.txt $(OPENROAD) flow/picture.tcl
 	python3 flow/picture.py $(REPORTS)/$(PICTURE_STAGE)_boxes.txt runs/images/$(DESIGN)_$(PICTURE_STAGE).png $(PICTURE_SCALE)
+
+# Picture of the streamed layout, every layer
+.PHONY: layout-picture
+layout-picture: $(BUILD)/6_final.gds
+	$(PYTHON_EXE) flow/layout_picture.py $< runs/images/$(DESIGN)_layout.png 1600

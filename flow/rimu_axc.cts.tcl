@@ -6,6 +6,16 @@ load_stage $build/4_place.odb
 set block [ord::get_db_block]
 source flow/rimu_axc.trunk.tcl
 
+# Drop the writers' placement regions, which have served placement. Clock
+# buffers join no group, and inside a band legalization can't move them out
+# (DPL-0036 on 39 buffers of a writer's gated clock).
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # Take the banks off the tree builder's nets. It would clock them from a
 # macro tree well ahead of the registers; each gets its own buffer beside
 # its clock pin once the register tree is built.

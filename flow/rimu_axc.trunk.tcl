@@ -49,7 +49,7 @@ proc trunk_buffer {master name x y input} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
     place_on_row $inst $x $y
-    $inst setPlacementStatus FIRM
+    $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
     set output [odb::dbNet_create $block $name]
     $output setSigType CLOCK
@@ -202,11 +202,16 @@ proc balance_levels {clock partition_pins partition_arrival} {
     }
 }
 
+# Legalize the trunk with the rest, which moves a repeater off a tap cell
+# by a few sites at most, then hold it in place
 proc trunk_build {} {
     global trunk_cells
     trunk_core
     trunk_rx
     detailed_placement
+    foreach inst $trunk_cells {
+        $inst setPlacementStatus FIRM
+    }
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set pins {}
