@@ -89,15 +89,19 @@ The last column names the test or run that covers it.
        595 ps limit.
      - medium
      - Plan 250 ps inside the partition and at most 300 ps to its pin.
-     - post-CTS latency at SS and FF at each level (pending)
+     - routed partition: insertion delay 222.6 ps at SS, 130.9 ps at FF
+       (``make clocks``); top clock tree: partition pins at 338.3 ps at SS
+       and 217.3 ps at FF, so 560.9 ps to the latest partition register
+       (see the clock schedule)
    * - R10
      - Padding a near branch to match a long one differs by 26 ps at FF, and
        a 147 ps offset made of buffers is 76 ps at FF.
      - high
      - A symmetric two-level trunk with equal wire and buffers, and every
        offset stated and measured at both corners.
-     - post-CTS latency of the four partition pins and every scheduled sink
-       at SS and FF (pending)
+     - top clock tree: the four partition pins within 2.5 ps of each other
+       at SS and 2.1 ps at FF (see the clock schedule); no register offset
+       is scheduled
    * - S1
      - The partition could not tell the top that samples were lost. A FIFO
        overflow joined the samples on either side of the gap, and every

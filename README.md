@@ -87,4 +87,5 @@ levels. It takes about 20 minutes on 15 cores.
 - [doc/specification.rst](doc/specification.rst): the design, its sizes and margins
 - [doc/interface.rst](doc/interface.rst): ports and registers of both levels
 - [doc/design_review.rst](doc/design_review.rst): review findings and their cover
+- [doc/clock_schedule.rst](doc/clock_schedule.rst): the clock trunk, the levels' alignment and its latency at SS and FF
 - [runs/README.rst](runs/README.rst): the runs and their records
