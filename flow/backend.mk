@@ -19,7 +19,16 @@ $(call stamp,cts,$(CTS_SETTINGS) $(CTS_LEVEL_SETTINGS),$(CTS_FILES) $(LOAD_FILES
 $(call stamp,global_route,$(CTS_SETTINGS),flow/global_route.tcl $(LOAD_FILES) $(SDC_FILES))
 $(call stamp,route,,flow/route.tcl $(LOAD_FILES))
 $(call stamp,eco,,flow/eco.tcl $(LOAD_FILES))
-$(call stamp,finish,,flow/finish.tcl $(LOAD_FILES))
+# The electrical repair stage runs with ECO=1. Its detailed route on the
+# whole routed partition did not converge (563 then 448 violations at 20
+# minutes a pass on 4 threads), so it is off by default.
+ECO ?= 0
+ifeq ($(ECO),1)
+export FINISH_INPUT := 5_4_eco
+else
+export FINISH_INPUT := 5_3_route
+endif
+$(call stamp,finish,FINISH_INPUT,flow/finish.tcl $(LOAD_FILES))
 $(call stamp,gds,CELL_GDS CELL_LEFS,$(KLAYOUT_DIR)/asap7.lyt)
 
 .PHONY: cts global_route route eco finish gds
@@ -49,7 +58,7 @@ $(BUILD)/5_3_route.odb: $(BUILD)/5_2_global_route.odb $(STAMPS)/route
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_route.odb $(STAMPS)/eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/5_4_eco.odb $(STAMPS)/finish
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/$(FINISH_INPUT).odb $(STAMPS)/finish
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 # Stream the layout with the cells as instances. The layout's LEF paths in

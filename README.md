@@ -22,20 +22,21 @@ listed in [runs/README.rst](runs/README.rst).
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, placed, ideal clocks | 1017.25 ps period, 5% OCV | +240.9 ps | +22.6 ps | partition placement; top placement with the committed flow |
-| Setup at SS, global route | | +96.4 ps (after clock tree) | -165.1 ps (estimate, ideal clocks) | partition back end at 58%; top RTL fixes |
-| Hold, SS and FF | no negative slack | +24.4 / +0.9 ps at global route | not measured after a clock tree | partition back end at 58% |
+| Setup at SS, placed, ideal clocks | 1017.25 ps period, 5% OCV | +240.9 ps | -83.9 ps (partition views with their clock latency) | partition placement; top clock tree |
+| Setup, sign-off, every mode and corner | no negative slack | +108.6 ps (routed) | not routed | partition routing and sign-off |
+| Hold, sign-off, every mode and corner | no negative slack | +1.3 ps (routed) | not routed | partition routing and sign-off |
 | Partition throughput | at least 500 samples per 1,000 cycles | 500 | | partition bench `test=workload` |
 | Output throughput | at least 1,000 words per 1,000 cycles | | 1000 | top bench `test=workload` |
 | Cells after synthesis | planned 26,000 and 16,000; sign-off bar 78,000 and 48,000 | 27,726 | 33,612 | partition placement; top RTL fixes |
-| Utilization | 58% and 52% | 57.2% at global placement | 51.5% at the floorplan | CI flow; top placement with the committed flow |
-| Outline | about 2:1 and about 6:1 | 123.1 x 62.6 um | 885.7 x 134.7 um (6.6:1) | CI flow; top placement with the committed flow |
-| SLVT share | at most 35% of cells | 5.0% at global route | 6.5% placed | partition back end at 58%; top placement with the committed flow |
-| clk_core insertion delay | 350 ps in the partition, 595 ps to any sink | 260 ps at SS (mean) | not built | partition back end |
-| Skew | 100 ps outside scheduled offsets | 188 ps (miss) | not built | partition back end at 58% |
-| Offsets | at most 150 ps, within 20 ps of schedule | no schedule yet | no schedule yet | |
-| Hold buffers | under 8% and 10% of cell area | 5.0% (3,221 buffers, 234.8 of 4,702.9 um2) at global route | not built | partition back end at 58% (`make targets`) |
-| IR drop | 1.5% per level | not run | not run | |
+| Utilization | 58% and 52% | 58.0% at the floorplan, 64.6% routed (miss) | 52.2% at the floorplan | partition routing and sign-off (`make floorplan-targets`); top placement |
+| Plain channels | at most 12 um | none | widest 1.86 um | `make floorplan-targets` on the placed top |
+| Outline | about 2:1 and about 6:1 | 123.1 x 62.6 um | 885.7 x 134.7 um (6.6:1) | partition routing and sign-off; top placement |
+| SLVT share | at most 35% of cells | 5.0% routed | 6.5% placed | partition routing and sign-off (`make targets`); top placement |
+| clk_core insertion delay | 350 ps in the partition, 595 ps to any sink | 222.6 ps at SS, 130.9 ps at FF (routed) | partition pins 338.3 ps at SS, so 560.9 ps to the latest partition register; top registers 541.0 ps mean at SS | partition routing and sign-off (`make clocks`); top clock tree |
+| Skew | 100 ps outside scheduled offsets | 127.9 ps at SS (miss), 76.1 ps at FF, counting clock gates | not measured after repair | partition routing and sign-off (`make clocks`) |
+| Offsets | at most 150 ps, within 20 ps of schedule | none scheduled | none scheduled; the levels meet within 10.2 ps | clock schedule |
+| Hold buffers | under 8% and 10% of cell area | 4.99% (3,221 buffers) routed | 14,937 buffers after the tree (area not measured) | partition routing and sign-off (`make targets`); top clock tree |
+| IR drop | 1.5% per level | passes sign-off's ir check | not run | partition routing and sign-off |
 | Grant to beat | exactly 5 cycles | | assertion passes in every top bench run | top bench |
 
 ## Status
