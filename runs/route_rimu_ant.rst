@@ -54,11 +54,53 @@ mutants. The run's figures:
    setup_slack_ns=0.10862 hold_slack_ns=0.001254 power_mw=12.623
    cell_area_um2=4702.9 core_area_um2=7315.7 wire_length_um=2.2203e+05
 
-The electrical repair's first version extracted the routed wires before
-its detailed route. Extraction drops the router's patches from the block,
-and the router then found 417,386 violations at 30% of its first pass, so
-the run was stopped. The repair now judges placement estimates and
-extracts only after the database is written.
+The electrical repair stage (``make LEVEL=rimu_ant ECO=1 eco``) buffered
+``test_mode`` with 3 cells and took the wires off 8 nets. Its first version
+extracted the routed wires before its detailed route. Extraction drops the
+router's patches from the block, and the router then found 417,386
+violations at 30% of its first pass, so that run was stopped. The second
+version judged placement estimates, but its detailed route re-routed the
+whole partition rather than the 8 nets, and did not converge:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 563.
+   [INFO DRT-0199]   Number of violations = 448.
+
+Each pass took about 20 minutes on 4 threads, so the run was stopped and
+the stage made optional. The layout stays the detailed route with fill, and
+the slew misses stand in signoff/pending. Not tried: destroying every wire
+and routing again from the saved guides, or an incremental route of the
+touched nets alone.
+
+Second whole sign-off run
+-------------------------
+
+With the unused inputs listed and the slew misses in signoff/pending,
+``signoff run signoff/rimu_ant.toml -j 5 --record`` on the same layout
+(configuration and pending list of commit 5a18629) gave:
+
+.. code-block:: text
+
+   OPEN  electrical   13 of 19 items passed, 283 s
+   PASS  slack        30 of 30 items passed, 287 s
+   PASS  drc          3 of 3 items passed, 1234 s
+   PASS  ir           2 of 2 items passed, 1008 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN rimu_ant (not signed off): 26 passed; open: electrical
+
+IR drop was 0.35% (2.43 mV), against the partition's share of 1.5%.
+Three mutants survive, as listed in the testbench record. The scan shift
+simulation (``tests/scan/run.sh``) on the routed netlist shifted both chains
+through all 5,530 flops with no mismatch:
+
+.. code-block:: text
+
+   scan: chain 0 holds 4874 flops, 977 bits compared, 0 mismatches
+   scan: chain 1 holds 656 flops, 5195 bits compared, 0 mismatches
+   scan: PASS, both chains shift all 5530 flops
+
+.. image:: images/rimu_ant_layout.png
 
 Targets of the routed partition
 -------------------------------
