@@ -107,3 +107,21 @@ the clock tree. Area is standard-cell area without taps.
      -
      -
      - 6,656
+   * - `Partition routing and sign-off <route_rimu_ant.rst>`_
+     - d792103
+     - routed, GDS, whole sign-off (OPEN)
+     - +108.6 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - 0
+     - 0
+     - 4,703
+   * - `Top clock tree <clock_rimu_axc.rst>`_
+     - 5a18629
+     - clock tree
+     - -294.2 (before repair)
+     -
+     - -118.6 (before repair)
+     -
+     -
+     -

@@ -1,0 +1,75 @@
+Top clock tree
+==============
+
+The stock tree builder balanced ``clk_core`` against the partitions' clock
+pins with 1,621 delay buffers and arrivals of 2.6 to 4 ns (see the back-end
+record). The top now has a clock tree stage of its own
+(``flow/rimu_axc.cts.tcl`` with ``flow/rimu_axc.trunk.tcl``): a symmetric
+trunk to the four partition clock pins, the stock builder for the top's own
+registers, a buffer for each bank beside its nearest leaf, and delay buffers
+ahead of the earlier level until the top's registers arrive with the
+partitions' registers. The schedule and its latency at both corners are in
+the clock schedule document.
+
+Trials on a scratch copy
+------------------------
+
+Trials ran on the placed top of commit 52e6b60 with partition views written
+from the partition's global route, in a scratch folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - Views from the placed partition
+     - Trunk arrivals of 2.3 ns: the view's ``clk_core`` pin had the whole
+       unbuffered clock net behind it (1,171 fF). Views with a tree give
+       8.4 fF.
+   * - Register tree with ``-no_insertion_delay``
+     - Setup -486.1 ps, hold -286.3 ps at SS before repair
+   * - Register tree with the builder's balancing
+     - Setup -319.3 ps, hold -153.8 ps at SS before repair; 11 BUFx12 pad
+       the free registers (about 275 ps at SS) to match the gated branches
+   * - Banks on the input of the nearest leaf's driver
+     - The leaf's input net came from a buffer far away: 71 ps of wire and
+       216 ps of slew at the bank's buffer. Each bank's buffer now stands
+       beside the leaf buffer.
+   * - Full stage with repair
+     - Hold repair stopped at RSZ-0060 (9,921 buffers, the default cap of a
+       fifth of the instances)
+
+The balancing was kept. Hold after the tree fails at about 5,900 endpoints
+at FF: 1,700 bank pins, whose Liberty asks 50 ps of hold, and about 3,300
+scan inputs between registers under different clock gates.
+
+Runs of the committed flow
+--------------------------
+
+On views of the routed partition, the first two runs of
+``make LEVEL=rimu_axc THREADS=6 gds`` stopped in the clock tree stage:
+
+* ``DPL-0036`` on 39 cells: the clock buffers of a writer's gated clock
+  stood inside its placement band, which they do not belong to. The stage
+  now drops the regions, which have served placement.
+* ``DPL-0033``: the trunk repeater ``clk_trunk_west_1``, held in place
+  before legalization, sat on a tap cell. That run's hold repair inserted
+  14,937 buffers. The trunk is now legalized with the rest and held after.
+
+Both runs gave the same trunk:
+
+.. code-block:: text
+
+   clk_core: 2 delay buffers, register mean 541.0 ps at SS, 322.2 ps at FF
+   clk_core: u_ant0/clk_core at 338.2 ps SS, 217.3 ps FF
+   clk_core: u_ant1/clk_core at 337.2 ps SS, 216.4 ps FF
+   clk_core: u_ant2/clk_core at 336.8 ps SS, 216.2 ps FF
+   clk_core: u_ant3/clk_core at 335.9 ps SS, 215.3 ps FF
+   5_1_cts_before_repair ss: setup WNS -294.2 ps, TNS -32905.2 ps, hold WNS -116.7 ps
+   5_1_cts_before_repair ff: setup WNS 117.0 ps, TNS 0.0 ps, hold WNS -118.6 ps
+
+The worst setup endpoints are clock gate enables in the scheduler
+(``u_sched.ring[12].u_ring.u_pointer_gate``, -294.2 ps). The builder's
+balancing clocks each gate about 200 ps ahead of the registers behind it,
+and the enable's path loses that time. Not run: routing, GDS and sign-off
+of the top.

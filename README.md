@@ -11,9 +11,9 @@ ingress, FIFO, resampler and packer) placed four times.
 
 ![Placed top level: partitions (green) flush south, banks (grey) beside them, scheduler and output stage north of the centre](runs/images/rimu_axc_4_place.png)
 
-The design is **not signed off**. Both levels are synthesized, scan-ready
-and placed at full size, and both testbenches pass. The clock trees, routing,
-GDS, views and the whole sign-off run are open (see Status).
+The design is **not signed off**. The partition is routed, streamed and
+through a whole sign-off run, which is OPEN on slew misses alone (see
+signoff/pending). The top has its clock tree and is not routed yet.
 
 ## Targets
 
@@ -42,19 +42,32 @@ listed in [runs/README.rst](runs/README.rst).
 ## Status
 
 Closed: the specification and interface, the reference models, the RTL of
-both levels, both testbenches (every run passes), mutants at both levels
-(partition 27 of 30 and 20 of 20, top 28 of 30 and 15 of 20), coverage
-(partition 100% of lines and branches, top 99.0% and 98.9%), constraints of both modes, the flow through
-placement with its CI checks, and placement of both levels.
+both levels, both testbenches (every run passes), mutants at both levels,
+coverage at both levels (in CI), constraints of both modes, the flow from
+synthesis to GDS, the routed partition with its views (abstract and one
+Liberty a corner, each written in a session of its own), the scan shift
+simulation of the routed partition, and the top's clock trunk (see
+doc/clock_schedule.rst).
 
-Open: the clock tree of the top (the stock builder added 1,621 delay
-buffers, see the back-end record), the partition's skew, routing and GDS of
-both levels, the partition's views from a routed layout, the skew schedule,
-IR drop, the whole sign-off run at each level, and the top's placement
-regions for each slice's channel logic (the global-route estimate shows
-antenna merge registers placed away from their banks). The top is about
-twice its planned cell count. The mutants that survive are listed in the
-testbench record in runs/.
+Open:
+
+- The partition's sign-off is OPEN on 153 slew misses, the worst on the
+  unbuffered `test_mode` net. The electrical repair stage (`ECO=1`) buffers
+  it, but its detailed route of the routed partition did not converge.
+- The partition's skew is 127.9 ps at SS counting its clock gates (limit
+  100 ps), and its routed utilization is 64.6% (target 58%).
+- The top is placed and has its clock tree. Its repair after the tree
+  needed 14,937 hold buffers (bank inputs and scan inputs), and setup at SS
+  is not met after the tree (-294 ps before repair, worst at clock gate
+  enables in the scheduler). The top is not routed, has no GDS and no whole
+  sign-off run, and the flat timing script has not run on final netlists.
+- A receive reset can let the partition's read side pop one stale word:
+  `write_gray` is zeroed on the same edge that raises `flush_want`, and the
+  two cross through separate synchronizers, so the pointer can be seen a
+  cycle before the flush. This was found by reading the RTL and is not yet
+  fixed or covered by a test.
+- The top is about twice its planned cell count (33,612 against 16,000).
+  The mutants that survive are listed in the testbench record in runs/.
 
 ## Using it
 
