@@ -82,8 +82,9 @@ The last column names the test or run that covers it.
      - high
      - Banks beside the partitions, each antenna merged in its slice, and a
        corridor north of the partitions with a track budget.
-     - corridor track budget in the specification; top global route
-       (pending)
+     - corridor track budget in the specification; top global route after
+       the clock tree: no overflow on any layer, M6 17.7% and M7 1.5% used
+       (top clock tree record)
    * - R9
      - A 235 ps trunk plus 350 ps in the partition leaves 10 ps below the
        595 ps limit.

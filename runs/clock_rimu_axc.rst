@@ -71,5 +71,49 @@ Both runs gave the same trunk:
 The worst setup endpoints are clock gate enables in the scheduler
 (``u_sched.ring[12].u_ring.u_pointer_gate``, -294.2 ps). The builder's
 balancing clocks each gate about 200 ps ahead of the registers behind it,
-and the enable's path loses that time. Not run: routing, GDS and sign-off
-of the top.
+and the enable's path loses that time.
+
+Third run
+---------
+
+The third run (``make LEVEL=rimu_axc THREADS=8 cts``, commit c890591)
+completed. Setup repair left 69 endpoints failing, the worst still a clock
+gate enable (``u_regfile.partition[3].u_answer_gate``), and hold repair
+inserted 14,939 buffers:
+
+.. code-block:: text
+
+   5_1_cts ss: setup WNS -167.3 ps, TNS -2575.4 ps, hold WNS -34.0 ps
+   5_1_cts ff: setup WNS 127.1 ps, TNS 0.0 ps, hold WNS -56.4 ps
+   clk_core ss: mean register clock arrival 514.6 ps
+
+.. list-table:: Targets after the tree (``make targets`` and ``make clocks``)
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Limit
+   * - Hold buffers
+     - 12.72% of cell area (14,939 buffers, 1,090.2 um2), miss
+     - 10%
+   * - SLVT share
+     - 7.28% of cells
+     - 35%
+   * - Insertion delay at SS, partitions at their measured 222.6 ps
+     - 650.0 ps at ``u_bank[8].u_ram/clk``, miss
+     - 595 ps
+   * - Insertion delay at FF
+     - 439.7 ps at ``u_ant0`` with its 222.6 ps inside
+     - 595 ps
+   * - Skew, registers and clock gates
+     - 285.5 ps at SS, 184.8 ps at FF, miss
+     - 100 ps
+
+The bank buffers clock the banks late: the wire from a leaf to a bank's
+clock pin, at the top corner of the bank, adds up to 140 ps, and the late
+banks are most of the hold buffers. The skew is set by clock gates that
+the builder drives about 200 ps ahead of their registers.
+
+A global route of this tree had no overflow on any layer (M2 32.4%, M6
+17.7%, M7 1.5% of the tracks, 1.26 m of wire) and setup -289.0 ps at SS
+before its repair. Not run: detailed routing, GDS and sign-off of the top.
