@@ -28,14 +28,14 @@ listed in [runs/README.rst](runs/README.rst).
 | Partition throughput | at least 500 samples per 1,000 cycles | 500 | | partition bench `test=workload` |
 | Output throughput | at least 1,000 words per 1,000 cycles | | 1000 | top bench `test=workload` |
 | Cells after synthesis | planned 26,000 and 16,000; sign-off bar 78,000 and 48,000 | 27,726 | 33,612 | partition placement; top RTL fixes |
-| Utilization | 58% and 52% | 58.0% at the floorplan, 64.6% routed (miss) | 52.2% at the floorplan | partition routing and sign-off (`make floorplan-targets`); top placement |
+| Utilization | 58% and 52% | 58.0% at the floorplan, 64.6% routed (miss) | 52.2% placed, 53.9% after the tree | partition routing and sign-off (`make floorplan-targets`); top placement and clock tree |
 | Plain channels | at most 12 um | none | widest 1.86 um | `make floorplan-targets` on the placed top |
 | Outline | about 2:1 and about 6:1 | 123.1 x 62.6 um | 885.7 x 134.7 um (6.6:1) | partition routing and sign-off; top placement |
-| SLVT share | at most 35% of cells | 5.0% routed | 6.5% placed | partition routing and sign-off (`make targets`); top placement |
-| clk_core insertion delay | 350 ps in the partition, 595 ps to any sink | 222.6 ps at SS, 130.9 ps at FF (routed) | partition pins 338.3 ps at SS, so 560.9 ps to the latest partition register; top registers 541.0 ps mean at SS | partition routing and sign-off (`make clocks`); top clock tree |
-| Skew | 100 ps outside scheduled offsets | 127.9 ps at SS (miss), 76.1 ps at FF, counting clock gates | not measured after repair | partition routing and sign-off (`make clocks`) |
+| SLVT share | at most 35% of cells | 5.0% routed | 7.3% after the tree | partition routing and sign-off; top clock tree (`make targets`) |
+| clk_core insertion delay | 350 ps in the partition, 595 ps to any sink | 222.6 ps at SS, 130.9 ps at FF (routed) | 650.0 ps at a late bank at SS (miss); partition pins 337.7 ps at SS, so 560.3 ps to the latest partition register; 439.7 ps at FF | partition routing and sign-off (`make clocks`); top clock tree (`make clocks`) |
+| Skew | 100 ps outside scheduled offsets | 127.9 ps at SS (miss), 76.1 ps at FF, counting clock gates | 285.5 ps at SS, 184.8 ps at FF (miss), counting clock gates | partition routing and sign-off; top clock tree (`make clocks`) |
 | Offsets | at most 150 ps, within 20 ps of schedule | none scheduled | none scheduled; the levels meet within 10.2 ps | clock schedule |
-| Hold buffers | under 8% and 10% of cell area | 4.99% (3,221 buffers) routed | 14,937 buffers after the tree (area not measured) | partition routing and sign-off (`make targets`); top clock tree |
+| Hold buffers | under 8% and 10% of cell area | 4.99% (3,221 buffers) routed | 12.72% (14,939 buffers) after the tree (miss) | partition routing and sign-off; top clock tree (`make targets`) |
 | IR drop | 1.5% per level | passes sign-off's ir check | not run | partition routing and sign-off |
 | Grant to beat | exactly 5 cycles | | assertion passes in every top bench run | top bench |
 
@@ -57,9 +57,10 @@ Open:
 - The partition's skew is 127.9 ps at SS counting its clock gates (limit
   100 ps), and its routed utilization is 64.6% (target 58%).
 - The top is placed and has its clock tree. Its repair after the tree
-  needed 14,937 hold buffers (bank inputs and scan inputs), and setup at SS
-  is not met after the tree (-294 ps before repair, worst at clock gate
-  enables in the scheduler). The top is not routed, has no GDS and no whole
+  needed 14,939 hold buffers (bank inputs and scan inputs), and setup at SS
+  is not met after the tree (-167.3 ps after repair, worst at clock gate
+  enables, which the tree builder clocks about 200 ps ahead of their
+  registers). Its global route has no overflow. The top is not routed, has no GDS and no whole
   sign-off run, and the flat timing script has not run on final netlists.
 - A receive reset can let the partition's read side pop one stale word:
   `write_gray` is zeroed on the same edge that raises `flush_want`, and the
@@ -76,7 +77,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the
 ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 The test command is `make ci`. It runs the model tests, the four-state
-reset simulation, `signoff run --only lock,design,bench,mutants` at both
+reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the partition flow through global placement with its constraint and
 floorplan checks, the partition's views, and `signoff run --early` at both
 levels. It takes about 20 minutes on 15 cores.
@@ -87,6 +88,9 @@ levels. It takes about 20 minutes on 15 cores.
 | `make LEVEL=rimu_ant gds` | partition through clock tree, routing and GDS |
 | `make LEVEL=rimu_ant views` | the partition's abstract and timing views |
 | `make LEVEL=rimu_axc place` | top level through placement in `build/rimu_axc/` |
+| `make LEVEL=rimu_axc cts` | the top's trunk, register tree and level balancing (see the clock schedule) |
+| `make LEVEL=... ECO=1 gds` | the flow with the electrical repair stage on the routed database before fill |
+| `make LEVEL=... layout-picture` | a picture of the streamed layout into `runs/images/` (builds the GDS first) |
 | `make trial` | trial synthesis of the partition at 8, 9 and 10 systolic cells |
 | `make LEVEL=... picture` | the layout picture of a stage into `runs/images/` |
 | `make LEVEL=... targets TARGETS_STAGE=...` | hold-buffer area and SLVT share of a built stage against their limits |
