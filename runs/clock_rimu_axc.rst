@@ -116,4 +116,7 @@ the builder drives about 200 ps ahead of their registers.
 
 A global route of this tree had no overflow on any layer (M2 32.4%, M6
 17.7%, M7 1.5% of the tracks, 1.26 m of wire) and setup -289.0 ps at SS
-before its repair. Not run: detailed routing, GDS and sign-off of the top.
+before its repair. The repair after global route (``make LEVEL=rimu_axc
+THREADS=12 route``) ran on one core for 80 minutes without finishing and
+was stopped, so no global-route database was written. Not run: detailed
+routing, GDS and sign-off of the top.
