@@ -97,6 +97,12 @@ build/trial/T%/1_synth.v: $(STAMPS)/synth
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=build/trial/T$* SYNTH_PARAMETERS="SYS_CELLS=$*" \
 	    $(YOSYS) flow/synth.tcl -l build/trial/T$*/synth.log
 
+# Run an OpenROAD script of one's own in the level's settings, with no
+# stage behind it: make LEVEL=... tcl TCL=script
+.PHONY: tcl
+tcl:
+	$(OPENROAD) $(TCL)
+
 clean:
 	rm -rf $(BUILD)
 
@@ -105,4 +111,5 @@ help:
 	@echo "make [LEVEL=...] cts global_route route finish gds views picture"
 	@echo "make LEVEL=... targets | clocks | floorplan-targets TARGETS_STAGE=..."
 	@echo "make flat MODE=func|shift CORNER=ss|ff | flat-all"
+	@echo "make LEVEL=... tcl TCL=script"
 	@echo "make ci-place | check-floorplan | trial | clean"

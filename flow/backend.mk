@@ -13,10 +13,12 @@ CTS_SETTINGS := SETUP_MARGIN_PS HOLD_MARGIN_PS DONT_USE BLOCK_LIBS_SS BLOCK_LIBS
 # A level with a trunk of its own has its own clock tree script
 CTS_SCRIPT := $(firstword $(wildcard flow/$(DESIGN).cts.tcl) flow/cts.tcl)
 CTS_FILES := $(CTS_SCRIPT) $(wildcard flow/$(DESIGN).trunk.tcl)
+# and may have its own global route script
+GR_SCRIPT := $(firstword $(wildcard flow/$(DESIGN).global_route.tcl) flow/global_route.tcl)
 $(call stamp,scan,,flow/scan.tcl)
 $(call stamp,stitch,,flow/stitch.tcl)
 $(call stamp,cts,$(CTS_SETTINGS) $(CTS_LEVEL_SETTINGS),$(CTS_FILES) $(LOAD_FILES) $(SDC_FILES))
-$(call stamp,global_route,$(CTS_SETTINGS),flow/global_route.tcl $(LOAD_FILES) $(SDC_FILES))
+$(call stamp,global_route,$(CTS_SETTINGS),$(GR_SCRIPT) $(LOAD_FILES) $(SDC_FILES))
 $(call stamp,route,,flow/route.tcl $(LOAD_FILES))
 $(call stamp,eco,,flow/eco.tcl $(LOAD_FILES))
 # The electrical repair stage runs with ECO=1. Its detailed route on the
@@ -48,7 +50,7 @@ $(BUILD)/5_1_cts.odb: $(BUILD)/4_place.odb $(STAMPS)/cts
 	$(OPENROAD) $(CTS_SCRIPT) 2>&1 | tee $(LOGS)/5_1_cts.log
 
 $(BUILD)/5_2_global_route.odb: $(BUILD)/5_1_cts.odb $(STAMPS)/global_route
-	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_2_global_route.log
+	$(OPENROAD) $(GR_SCRIPT) 2>&1 | tee $(LOGS)/5_2_global_route.log
 
 $(BUILD)/5_3_route.odb: $(BUILD)/5_2_global_route.odb $(STAMPS)/route
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_3_route.log
