@@ -13,7 +13,9 @@ include flow/$(LEVEL).mk
 
 export LEVEL THREADS
 export TMPDIR := /tmp
-export BUILD := build/$(LEVEL)
+# A trial of a level's later stages can run in a folder of its own
+BUILD_ROOT ?= build
+export BUILD := $(BUILD_ROOT)/$(LEVEL)
 export REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps

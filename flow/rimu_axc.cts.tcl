@@ -54,9 +54,16 @@ proc tree_root {net} {
     }
 }
 
-# Give each bank a buffer of its own beside the nearest leaf buffer of its
-# clock, fed from that leaf's input, so that the bank is clocked with the
-# leaf's registers and not behind their load and the wire to its pin
+# Delay the clock gates to their registers
+pad_gates clk_core
+
+# Hang each bank on a buffer beside its clock pin, fed from the tree net
+# that clocks it a little ahead of the registers. The banks' inputs need
+# 50 ps of hold, and a bank behind the registers costs a hold buffer on
+# every address and data pin. Start one level above the nearest leaf of
+# its clock and climb while the bank is late.
+set bank_lead 30.0
+set banks {}
 set count 0
 foreach entry $bank_clocks {
     lassign $entry iterm net_name
@@ -89,14 +96,43 @@ foreach entry $bank_clocks {
     }
     incr count
     set buffer [odb::dbInst_create $block [$best getMaster] clk_bank_buffer$count]
-    lassign [$best getLocation] leaf_x leaf_y
-    place_on_row $buffer [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y]
+    place_on_row $buffer [ord::dbu_to_microns $bank_x] [ord::dbu_to_microns $bank_y]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
     set net [odb::dbNet_create $block clk_bank$count]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $iterm connect $net
+    lappend banks [list $iterm $buffer]
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    lassign [tree_sinks [$block findNet clk_core]] free
+    set target [expr {[mean_arrival $free clk_core ss] - $bank_lead}]
+    set moved 0
+    foreach bank $banks {
+        lassign $bank iterm buffer
+        set arrival [clock_pin_arrival [iterm_name $iterm] clk_core ss]
+        if {$arrival < $target + 10.0} continue
+        set input [[$buffer findITerm A] getNet]
+        set driver NULL
+        foreach candidate [$input getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        incr moved
+    }
+    puts [format "banks: round %d, target %.1f ps, %d banks moved up a level" $round $target $moved]
+    if {$moved == 0} break
+}
+foreach bank $banks {
+    lassign $bank iterm buffer
+    puts [format "%s: %.1f ps" [iterm_name $iterm] [clock_pin_arrival [iterm_name $iterm] clk_core ss]]
 }
 
 # Build the trunk and balance the levels

@@ -224,3 +224,115 @@ proc trunk_build {} {
     }
     detailed_placement
 }
+
+# List the sinks below a clock net, through the tree's buffers and
+# inverters, with the clock gates apart
+proc tree_sinks {net} {
+    set sinks {}
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[string match BUF* $name] || [string match *INV* $name]} {
+            # Skip the tree builder's dummy loads, which drive nothing
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            lassign [tree_sinks $output] more more_gates
+            lappend sinks {*}$more
+            lappend gates {*}$more_gates
+        } elseif {[string match ICG* $name]} {
+            lappend gates $inst
+        } elseif {![$master isBlock]} {
+            lappend sinks $iterm
+        }
+    }
+    return [list $sinks $gates]
+}
+
+proc iterm_name {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc mean_arrival {iterms clock corner} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [clock_pin_arrival [iterm_name $iterm] $clock $corner]}]
+    }
+    return [expr {$sum / max([llength $iterms], 1)}]
+}
+
+# Put a chain of delay buffers ahead of a clock input pin
+proc delay_pin {iterm count prefix} {
+    global pad_master pad_count
+    set block [ord::get_db_block]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] ok x y
+    $iterm disconnect
+    for {set step 0} {$step < $count} {incr step} {
+        incr pad_count
+        set inst [odb::dbInst_create $block $pad_master ${prefix}_buffer$pad_count]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        set net [odb::dbNet_create $block ${prefix}_net$pad_count]
+        $net setSigType CLOCK
+        [$inst findITerm Y] connect $net
+    }
+    $iterm connect $net
+}
+
+# Delay each clock gate until its registers arrive with the free ones
+# The tree builder balances a gate's clock pin, not the registers behind
+# it, so gated registers came out up to 120 ps ahead of the free ones,
+# and the gates' enables, which are timed at the gate, lost as much.
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_tag]
+set pad_count 0
+
+proc pad_gates {clock} {
+    set block [ord::get_db_block]
+    lassign [tree_sinks [$block findNet $clock]] free gates
+    estimate_parasitics -placement
+    set target [mean_arrival $free $clock ss]
+    puts [format "%s: %d free registers at %.1f ps, %d clock gates" \
+        $clock [llength $free] $target [llength $gates]]
+
+    # Pad twice, the second time with each gate's own step delay
+    set steps {}
+    foreach gate $gates {
+        dict set steps [$gate getName] 20.0
+    }
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        set added 0
+        set late 0
+        set before {}
+        foreach gate $gates {
+            lassign [tree_sinks [[$gate findITerm GCLK] getNet]] sinks
+            if {![llength $sinks]} continue
+            set name [$gate getName]
+            set mean [mean_arrival $sinks $clock ss]
+            dict set before $name [list $mean $sinks]
+            set gap [expr {$target - $mean}]
+            set step [dict get $steps $name]
+            set count [expr {int(round($gap / $step))}]
+            if {$count > 0} {
+                delay_pin [$gate findITerm CLK] $count ${clock}_gate_delay
+                dict set before $name [list $mean $sinks $count]
+                incr added $count
+            } elseif {$gap < -$step} {
+                incr late
+            }
+        }
+        estimate_parasitics -placement
+        foreach name [dict keys $before] {
+            lassign [dict get $before $name] mean sinks count
+            if {$count ne ""} {
+                set now [mean_arrival $sinks $clock ss]
+                dict set steps $name [expr {max(($now - $mean) / $count, 5.0)}]
+            }
+        }
+        puts [format "%s: pass %d added %d delay buffers, %d gates later than the free registers" \
+            $clock $pass $added $late]
+    }
+}
