@@ -110,11 +110,15 @@ for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
     lassign [tree_sinks [$block findNet clk_core]] free
     set target [expr {[mean_arrival $free clk_core ss] - $bank_lead}]
-    set moved 0
+    set late {}
     foreach bank $banks {
         lassign $bank iterm buffer
-        set arrival [clock_pin_arrival [iterm_name $iterm] clk_core ss]
-        if {$arrival < $target + 10.0} continue
+        if {[clock_pin_arrival [iterm_name $iterm] clk_core ss] >= $target + 10.0} {
+            lappend late $buffer
+        }
+    }
+    set moved 0
+    foreach buffer $late {
         set input [[$buffer findITerm A] getNet]
         set driver NULL
         foreach candidate [$input getITerms] {

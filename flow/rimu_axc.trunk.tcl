@@ -304,33 +304,37 @@ proc pad_gates {clock} {
         dict set steps [$gate getName] 20.0
     }
     for {set pass 1} {$pass <= 2} {incr pass} {
-        set added 0
-        set late 0
+        # Measure every gate before any edit, which would retime the design
         set before {}
         foreach gate $gates {
             lassign [tree_sinks [[$gate findITerm GCLK] getNet]] sinks
             if {![llength $sinks]} continue
-            set name [$gate getName]
-            set mean [mean_arrival $sinks $clock ss]
-            dict set before $name [list $mean $sinks]
-            set gap [expr {$target - $mean}]
+            dict set before [$gate getName] [list $gate $sinks [mean_arrival $sinks $clock ss]]
+        }
+
+        set added 0
+        set late 0
+        set padded {}
+        dict for {name entry} $before {
+            lassign $entry gate sinks mean
             set step [dict get $steps $name]
+            set gap [expr {$target - $mean}]
             set count [expr {int(round($gap / $step))}]
             if {$count > 0} {
                 delay_pin [$gate findITerm CLK] $count ${clock}_gate_delay
-                dict set before $name [list $mean $sinks $count]
+                dict set padded $name $count
                 incr added $count
             } elseif {$gap < -$step} {
                 incr late
             }
         }
+
+        # Take each padded gate's step delay from what its chain gave
         estimate_parasitics -placement
-        foreach name [dict keys $before] {
-            lassign [dict get $before $name] mean sinks count
-            if {$count ne ""} {
-                set now [mean_arrival $sinks $clock ss]
-                dict set steps $name [expr {max(($now - $mean) / $count, 5.0)}]
-            }
+        dict for {name count} $padded {
+            lassign [dict get $before $name] gate sinks mean
+            set now [mean_arrival $sinks $clock ss]
+            dict set steps $name [expr {max(($now - $mean) / $count, 5.0)}]
         }
         puts [format "%s: pass %d added %d delay buffers, %d gates later than the free registers" \
             $clock $pass $added $late]
