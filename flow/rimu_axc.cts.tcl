@@ -54,9 +54,6 @@ proc tree_root {net} {
     }
 }
 
-# Delay the clock gates to their registers
-pad_gates clk_core
-
 # Hang each bank on a buffer beside its clock pin, fed from the tree net
 # that clocks it a little ahead of the registers. The banks' inputs need
 # 50 ps of hold, and a bank behind the registers costs a hold buffer on
@@ -138,6 +135,10 @@ foreach bank $banks {
     lassign $bank iterm buffer
     puts [format "%s: %.1f ps" [iterm_name $iterm] [clock_pin_arrival [iterm_name $iterm] clk_core ss]]
 }
+
+# Delay the clock gates to their registers, after the banks, whose feeds
+# load the register tree and made the free registers 70 ps later
+pad_gates clk_core
 
 # Build the trunk and balance the levels
 trunk_build
