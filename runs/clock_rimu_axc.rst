@@ -120,3 +120,62 @@ before its repair. The repair after global route (``make LEVEL=rimu_axc
 THREADS=12 route``) ran on one core for 80 minutes without finishing and
 was stopped, so no global-route database was written. Not run: detailed
 routing, GDS and sign-off of the top.
+
+Clock gate delay and bank feeds
+-------------------------------
+
+The third run's worst paths showed two causes. The tree builder balances
+a clock gate's clock pin against the free registers, not the registers
+behind the gate, so the gated registers arrived ahead of the free ones
+(``u_sched.grant_fill`` at 486 ps against its launching register
+``u_sched.credit_ok`` at 609 ps), and each bank was fed from beside a leaf
+through the longest wire of its branch. The clock tree stage now hangs each
+bank on a buffer at its clock pin, fed from the tree level that clocks it
+about 30 ps ahead of the free registers, and then puts a chain of BUFx2
+cells ahead of every clock gate whose registers are early
+(``pad_gates`` in ``flow/rimu_axc.trunk.tcl``). A bank's feed loads the
+register tree's upper nets. In the first run of the new stage the gates
+were padded before the banks were hung, and the free registers then moved
+from 537 to 606 ps. The committed order pads after the banks.
+
+Both runs started from the placement of the third run, each in a folder of
+its own (``make LEVEL=rimu_axc BUILD_ROOT=build/b THREADS=4 cts``):
+
+.. list-table:: Top clock tree stage at SS (hold at SS and FF)
+   :header-rows: 1
+
+   * - Run
+     - Before repair
+     - After repair
+     - Hold after repair
+     - Hold buffers
+   * - Third run (c890591)
+     - -294.2 ps, TNS -32,905 ps
+     - -167.3 ps, TNS -2,575 ps, 69 endpoints
+     - -34.0 / -56.4 ps
+     - 14,939 (12.72%)
+   * - Gates padded, then banks (90a22af)
+     - -290.4 ps, TNS -28,331 ps
+     - -138.0 ps, TNS -2,383 ps, 62 endpoints
+     - +10.9 / -7.2 ps
+     - 13,057 (11.26%)
+   * - Banks, then gates padded (d1d17d1)
+     - -267.4 ps, TNS -20,900 ps
+     - -155.5 ps, TNS -2,052 ps, 61 endpoints
+     - +5.8 / -29.7 ps
+     - 12,151 (10.52%)
+
+In the committed order 840 BUFx2 cells pad 315 gates, and none is left
+later than the free registers (577.4 ps). ``make clocks`` with the
+partition's measured 223 ps inside its pins then gives an insertion delay of
+635.2 ps at SS (``antenna[2].u_writer.merge_data[22]``, limit 595 ps) and
+456.5 ps at FF, and a skew of 245.1 ps at SS and 154.2 ps at FF counting the
+gates' own clock pins, which stand ahead of their registers by the gated
+branch.
+
+The worst endpoint after repair is the enable of
+``u_regfile.partition[3].u_answer_gate``, which a partition's ``cfg_ack``
+reaches across up to 440 um. It moved from -139.7 to -157.2 ps after setup
+repair when the padding made the top's registers later, since the
+partitions' clock pins follow them. This path needs the RTL change
+described in the top RTL record, and the tree alone does not close it.
