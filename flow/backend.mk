@@ -15,11 +15,12 @@ CTS_SCRIPT := $(firstword $(wildcard flow/$(DESIGN).cts.tcl) flow/cts.tcl)
 CTS_FILES := $(CTS_SCRIPT) $(wildcard flow/$(DESIGN).trunk.tcl)
 # and may have its own global route script
 GR_SCRIPT := $(firstword $(wildcard flow/$(DESIGN).global_route.tcl) flow/global_route.tcl)
+ROUTE_SCRIPT := $(firstword $(wildcard flow/$(DESIGN).route.tcl) flow/route.tcl)
 $(call stamp,scan,,flow/scan.tcl)
 $(call stamp,stitch,,flow/stitch.tcl)
 $(call stamp,cts,$(CTS_SETTINGS) $(CTS_LEVEL_SETTINGS),$(CTS_FILES) $(LOAD_FILES) $(SDC_FILES))
 $(call stamp,global_route,$(CTS_SETTINGS),$(GR_SCRIPT) $(LOAD_FILES) $(SDC_FILES))
-$(call stamp,route,,flow/route.tcl $(LOAD_FILES))
+$(call stamp,route,$(ROUTE_SETTINGS),$(ROUTE_SCRIPT) $(LOAD_FILES))
 $(call stamp,eco,,flow/eco.tcl $(LOAD_FILES))
 # The electrical repair stage runs with ECO=1. Its detailed route on the
 # whole routed partition did not converge (563 then 448 violations at 20
@@ -53,7 +54,7 @@ $(BUILD)/5_2_global_route.odb: $(BUILD)/5_1_cts.odb $(STAMPS)/global_route
 	$(OPENROAD) $(GR_SCRIPT) 2>&1 | tee $(LOGS)/5_2_global_route.log
 
 $(BUILD)/5_3_route.odb: $(BUILD)/5_2_global_route.odb $(STAMPS)/route
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_3_route.log
+	$(OPENROAD) $(ROUTE_SCRIPT) 2>&1 | tee $(LOGS)/5_3_route.log
 
 # Repair what routing left of slew, capacitance and fanout, on nets that
 # case analysis hid from the earlier repairs too

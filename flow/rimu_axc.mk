@@ -53,5 +53,10 @@ export PARTITION_CORE_ARRIVAL_PS := 197
 export PARTITION_RX_ARRIVAL_PS := 153
 CTS_LEVEL_SETTINGS := PARTITION_CORE_ARRIVAL_PS PARTITION_RX_ARRIVAL_PS
 
+# Detailed routing
+# One router pass at the top for the first full pass (see the route script)
+export ROUTE_PASSES ?= 1
+ROUTE_SETTINGS := ROUTE_PASSES
+
 # Targets
 export HOLD_AREA_MAX_PCT := 10
