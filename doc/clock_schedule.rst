@@ -14,8 +14,13 @@ port:
   every corner without padding.
 * The register tree of the top's own registers, built by OpenROAD's tree
   builder from the same port. The banks are taken off the tree before it
-  is built, and each bank gets a BUFx12 of its own beside the nearest leaf
-  buffer of its clock, fed from that leaf's input.
+  is built. Each bank then gets a BUFx12 of its own at its clock pin, fed
+  from the tree level that clocks it about 30 ps ahead of the free
+  registers, because the banks' inputs need 50 ps of hold.
+* Delay chains of BUFx2 ahead of the clock gates. The tree builder balances
+  a gate's clock pin, not the registers behind it, so each gate whose
+  registers arrive early gets the chain that brings their mean arrival to
+  the free registers' (840 cells on 315 gates).
 
 Delay buffers (BUFx12) then go ahead of whichever part is early, until the
 top's mean register arrival equals the partition pins' arrival plus the
@@ -41,23 +46,30 @@ count from its own mean arrival, then hold at the top as they stand.
      - FF (ps)
      - Run
    * - Partition clock pins, ``u_ant0`` to ``u_ant3``
-     - 338.3 to 335.8
-     - 217.3 to 215.2
+     - 365.5 to 363.2
+     - 233.7 to 231.7
      - top clock tree, before repair
    * - Partition mean register arrival from its pin
      - 197.1
      - 115.1
      - routed partition
    * - Partition mean register arrival from the top's port
-     - 535.4 to 532.9
-     - 332.4 to 330.3
+     - 562.6 to 560.3
+     - 348.8 to 346.8
      - sum of the two rows above
-   * - Top mean register arrival, ``clk_core``
-     - 541.0
-     - 322.2
-     - top clock tree, before repair
+   * - Top mean register arrival, ``clk_core``, before repair
+     - 553.2
+     - 327.5
+     - top clock tree
+   * - Top mean register arrival, ``clk_core``, after repair
+     - 542.9
+     - 323.5
+     - top clock tree
 
-The levels are matched at SS, where the delay buffers are added one at a
-time, and the top's registers come 5.6 to 8.1 ps after the partitions'.
-At FF they come 8.1 to 10.2 ps before, because the partition's tree and the
-top's delay buffers scale differently between the corners.
+The runs are those of commit d1d17d1 (top clock tree record). The levels
+are matched at SS, where the delay buffers are added one at a time, and
+before repair the top's registers come 7.1 to 9.4 ps before the
+partitions'. Hold repair and sizing move the top's mean 10.3 ps earlier at
+SS. At FF the top's registers come 19.3 to 21.3 ps before the partitions'
+before repair, because the partition's tree and the top's delay buffers
+scale differently between the corners.
