@@ -51,7 +51,7 @@ proc trunk_buffer {master name x y input} {
     place_on_row $inst $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     lappend trunk_cells $inst
