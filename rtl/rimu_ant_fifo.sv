@@ -32,8 +32,12 @@ module rimu_ant_fifo (
     // Write side state
     logic [4:0]             read_gray_seen;
     logic                   flush_request_seen;
+    logic                   flush_want_ack_seen;
+    logic                   flush_pending;
     logic                   flush_want;
     logic                   flush_ack;
+    logic                   flush_take;
+    logic                   flush_clear;
     logic                   flushing_next;
     logic [4:0]             write_pointer;
     logic [4:0]             write_pointer_next;
@@ -54,15 +58,15 @@ module rimu_ant_fifo (
     logic                   flush_want_seen;
     logic                   flush_want_seen_last;
     logic                   flush_ack_seen;
+    logic                   flush_core;
     logic                   flush_request;
-    logic                   flush_release;
+    logic                   flush_want_ack;
     logic [15:0]            drop_gray_seen;
     logic [15:0]            drop_seen_binary;
     logic [4:0]             read_pointer;
     logic [4:0]             read_pointer_next;
     logic [4:0]             read_gray;
     logic [4:0]             fill;
-    logic                   fill_valid;
     logic [ENTRY_WIDTH-1:0] head_entry;
 
     // See the read side from the receive clock
@@ -78,31 +82,59 @@ module rimu_ant_fifo (
         .q   (flush_request_seen)
     );
 
+    rimu_sync #(.WIDTH(1)) u_flush_want_ack_sync (
+        .clk (clk_rx),
+        .d   (flush_want_ack),
+        .q   (flush_want_ack_seen)
+    );
+
     // Decide write or drop
-    assign flushing_next = flush_want | flush_request_seen;
+    assign flushing_next = flush_pending || flush_want || flush_take;
     assign full = write_gray == {~read_gray_seen[4:3], read_gray_seen[2:0]};
-    assign write_enable = sample_valid && !flushing_next && !full;
+    assign write_enable = rst_rx_n && sample_valid && !flushing_next && !full;
     assign dropped = sample_valid && (flushing_next || full);
     assign write_entry = {carrier_lost[sample_carrier], sample_carrier, sample_data};
     assign write_pointer_next = write_pointer + 5'd1;
     assign drop_binary_next = drop_binary + 16'd1;
 
-    // Step the write side flush handshake
-    // The write side raises flush_want after its own reset and flush_ack once
-    // it sees the read side's request. It resumes when the request falls.
+    // Step the write side flush handshakes
+    // A receive reset, or a new request from the read side, leaves a flush
+    // pending. The write side raises flush_want once it sees flush_want_ack
+    // low, and clears the pointer and the drop count only when it sees
+    // flush_want_ack high. The read side holds its view of both from then
+    // until it sees flush_want fall, so only a clear may move them by more
+    // than one Gray step. flush_want has no reset of its own, to keep that
+    // order, and a core reset holds flush_want_ack low, so an unknown start
+    // resolves.
+    assign flush_take = flush_request_seen && !flush_ack;
+    assign flush_clear = flush_want && flush_want_ack_seen;
+
     always_ff @(posedge clk_rx) begin
         if (!rst_rx_n) begin
-            flush_want <= 1'b1;
+            flush_pending <= 1'b1;
+        end else begin
+            flush_pending <= (flush_pending && !flush_clear) || flush_take;
+        end
+    end
+
+    always_ff @(posedge clk_rx) begin
+        flush_want <= (flush_pending || flush_take || !rst_rx_n) && (flush_want || !flush_want_ack_seen);
+    end
+
+    // Acknowledge a request once its flush is pending and announced
+    // The receive reset drops the acknowledge. A request still up is then
+    // taken again, which is harmless because the reset leaves a flush pending.
+    always_ff @(posedge clk_rx) begin
+        if (!rst_rx_n) begin
             flush_ack <= 1'b0;
         end else begin
-            flush_want <= flush_want && !flush_request_seen;
-            flush_ack <= flush_request_seen;
+            flush_ack <= flush_request_seen && (flush_ack || (flush_pending && flush_want));
         end
     end
 
     // Advance the write pointer
     always_ff @(posedge clk_rx) begin
-        if (!rst_rx_n || flushing_next) begin
+        if (flush_clear) begin
             write_pointer <= '0;
             write_gray <= '0;
         end else if (write_enable) begin
@@ -111,14 +143,21 @@ module rimu_ant_fifo (
         end
     end
 
-    // Count drops in Gray code for the read side
+    // Count drops
     always_ff @(posedge clk_rx) begin
         if (!rst_rx_n) begin
             drop_binary <= '0;
-            drop_gray <= '0;
         end else if (dropped) begin
             drop_binary <= drop_binary_next;
-            drop_gray <= drop_binary_next ^ (drop_binary_next >> 1);
+        end
+    end
+
+    // Copy the count in Gray code for the read side
+    // The copy trails the count by one edge and holds while a flush is
+    // pending, so a receive reset reaches the read side only with the clear.
+    always_ff @(posedge clk_rx) begin
+        if (!flush_pending || flush_clear) begin
+            drop_gray <= drop_binary ^ (drop_binary >> 1);
         end
     end
 
@@ -175,38 +214,47 @@ module rimu_ant_fifo (
         .q   (drop_gray_seen)
     );
 
-    // Step the read side flush handshake
-    // The request rises only after the write side has dropped its last
-    // acknowledge, and falls once the write side acknowledges with its pointer
-    // at zero. A core reset raises the request but never releases it, so the
-    // write side drops samples for the whole reset. The next state is written
-    // as a select whose arms agree where the request does not matter, so an
-    // unknown request after power-up resolves in a four-state simulation.
-    assign flush_release = flush_ack_seen && !flush_want_seen && write_gray_seen == '0;
-
+    // Step the read side flush handshakes
+    // A core reset requests a flush, raising the request only while the last
+    // acknowledge is down, and flush_core keeps asking after a reset too short
+    // for it. The write side drops samples from the request until its clear,
+    // which cannot come before the core reset ends, because flush_want_ack
+    // stays low.
     always_ff @(posedge clk_core) begin
         if (!rst_core_n) begin
+            flush_core <= 1'b1;
             flush_active <= 1'b1;
-            flush_request <= flush_request ? 1'b1 : !flush_ack_seen;
         end else begin
-            flush_active <= flush_active ? !(flush_request && flush_release) : flush_want_seen;
-            flush_request <= flush_active && (flush_request ? !flush_release : !flush_ack_seen);
+            flush_core <= flush_core && !(flush_request && flush_ack_seen);
+            flush_active <= flush_active ? flush_core || flush_want_seen : flush_want_seen;
         end
     end
 
+    always_ff @(posedge clk_core) begin
+        flush_request <= (flush_core || !rst_core_n) && !flush_ack_seen;
+    end
+
+    // Acknowledge flush_want with the read pointer at zero
+    always_ff @(posedge clk_core) begin
+        flush_want_ack <= rst_core_n && flush_active && flush_want_seen && read_gray == '0;
+    end
+
     // Flag a receive reset once
-    // Hold the flag during a core reset, which clears everything anyway.
+    // Hold the flag during a core reset, which clears everything anyway, and
+    // during a core flush, whose flush_want answers the request.
     always_ff @(posedge clk_core) begin
         flush_want_seen_last <= flush_want_seen || !rst_core_n;
     end
 
-    assign receive_reset = flush_want_seen && !flush_want_seen_last;
+    assign receive_reset = flush_want_seen && !flush_want_seen_last && !flush_core;
 
     // Advance the read pointer
+    // Zero it only while the request or flush_want is up, because the write
+    // side then ignores the read pointer until its clear.
     assign read_pointer_next = read_pointer + 5'd1;
 
     always_ff @(posedge clk_core) begin
-        if (!rst_core_n || flush_active) begin
+        if (flush_request || flush_want_seen) begin
             read_pointer <= '0;
             read_gray <= '0;
         end else if (pop) begin
@@ -216,14 +264,11 @@ module rimu_ant_fifo (
     end
 
     // Measure the fill
-    // A fill above the depth is only seen while the write side is being
-    // reset, so it counts as empty.
     for (genvar b = 0; b < 5; b++) begin : g_write_binary
         assign write_seen_binary[b] = ^write_gray_seen[4:b];
     end
 
     assign fill = write_seen_binary - read_pointer;
-    assign fill_valid = !fill[4] || fill[3:0] == 4'd0;
 
     always_ff @(posedge clk_core) begin
         if (!rst_core_n) begin
@@ -231,9 +276,9 @@ module rimu_ant_fifo (
             level_high <= 1'b0;
             head_valid <= 1'b0;
         end else begin
-            level <= fill_valid ? fill : 5'd0;
-            level_high <= fill_valid && fill >= RELIEF_LEVEL;
-            head_valid <= fill_valid && fill != 5'd0 && !flush_active;
+            level <= flush_active ? 5'd0 : fill;
+            level_high <= !flush_active && fill >= RELIEF_LEVEL;
+            head_valid <= !flush_active && fill != 5'd0;
         end
     end
 
@@ -247,12 +292,17 @@ module rimu_ant_fifo (
     assign head_data = head_entry[31:0];
 
     // Convert the drop count
+    // Show zero from a receive reset on, and hold the count through a flush.
     for (genvar b = 0; b < 16; b++) begin : g_drop_binary
         assign drop_seen_binary[b] = ^drop_gray_seen[15:b];
     end
 
     always_ff @(posedge clk_core) begin
-        drop_count <= drop_seen_binary;
+        if (receive_reset) begin
+            drop_count <= '0;
+        end else if (!flush_active) begin
+            drop_count <= drop_seen_binary;
+        end
     end
 
 endmodule

@@ -54,12 +54,12 @@ reason = "each raw reset is sampled only by the three-flop reset synchronizer of
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray", "u_fifo.write_pointer[4]", "u_fifo.read_gray", "u_fifo.read_pointer[4]", "u_fifo.drop_gray", "u_fifo.drop_binary[15]"]
-reason = "FIFO pointers and drop count in Gray code. Synthesis merges the top bit of each with the equal top bit of its binary count."
+from = ["u_fifo.write_gray", "u_fifo.write_pointer[4]", "u_fifo.read_gray", "u_fifo.read_pointer[4]", "u_fifo.drop_gray"]
+reason = "FIFO pointers and drop count in Gray code. They move by more than one step only when a flush clears them, while the read side holds its view. Synthesis merges the top bit of each pointer with the equal top bit of its binary count."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.flush_want", "u_fifo.flush_request", "u_fifo.flush_ack"]
+from = ["u_fifo.flush_want", "u_fifo.flush_want_ack", "u_fifo.flush_request", "u_fifo.flush_ack"]
 reason = "flush handshake levels, each held until the other side has answered"
 
 [[crossing]]
