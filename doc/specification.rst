@@ -141,6 +141,28 @@ samples within a pattern even when rates match. Relief starts at 12
 samples. The 16 words leave four above the relief threshold for the
 write-side lag, so relief acts before a sample is dropped.
 
+FIFO flush
+~~~~~~~~~~
+
+A reset of either side empties the FIFO through two four-phase handshakes of
+single-bit levels, each crossing through ``rimu_sync``. A receive reset leaves
+a flush pending on the write side, which raises ``flush_want``. The read side
+holds its view of the FIFO (``flush_active``), zeroes its read pointer and
+answers with ``flush_want_ack``. Only then does the write side zero its write
+pointer and pass on its drop count, which the receive reset has cleared. These
+are the only moves of either value by more than one Gray step. The write side
+lowers ``flush_want`` one ``clk_rx`` cycle later, and the read side ends its
+hold when it sees ``flush_want`` fall.
+
+A core reset ends in the same clear. The read side raises ``flush_request``,
+which the write side takes as a pending flush and answers with ``flush_ack``.
+Because ``flush_want_ack`` stays low during a core reset, the write side drops
+samples for the whole reset.
+
+The write side drops and counts every sample until its clear. While the read
+side holds, ``DROP_COUNT`` keeps its value, or reads zero after a receive
+reset, and the level in ``ANT_STATUS`` reads zero.
+
 Relief
 ~~~~~~
 

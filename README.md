@@ -62,11 +62,11 @@ Open:
   enables, which the tree builder clocks about 200 ps ahead of their
   registers). Its global route has no overflow. The top is not routed, has no GDS and no whole
   sign-off run, and the flat timing script has not run on final netlists.
-- A receive reset can let the partition's read side pop one stale word:
-  `write_gray` is zeroed on the same edge that raises `flush_want`, and the
-  two cross through separate synchronizers, so the pointer can be seen a
-  cycle before the flush. This was found by reading the RTL and is not yet
-  fixed or covered by a test.
+- The partition's FIFO now zeroes its pointers and passes on its drop count
+  only while the read side holds its view, behind a handshake of its own
+  (Specification, FIFO flush), so a receive reset can no longer let the read
+  side pop a stale word. No directed test in the testbench covers that reset
+  yet, and the partition's layout runs predate the change.
 - The top is about twice its planned cell count (33,612 against 16,000).
   The mutants that survive are listed in the testbench record in runs/.
 
