@@ -484,6 +484,59 @@ def build_rx_reset():
         scenario.read(model.ADDRESS_DROP_COUNT, 0)
     scenario.burst(120)
     scenario.idle(40)
+
+    # Aim receive resets at a read pointer of 16 or more
+    # The pointers wrap at 32, so a read side that sees the cleared write pointer
+    # before its flush takes a read pointer of 16 to 31 for a fill of 16 to 1,
+    # and one of 16 to 20 for a fill at the relief level. Every case is repeated
+    # at the three phases of clk_rx against clk_core, whose ratio is exactly 3:8.
+    # A negative trim slows the read side, so that 3 or 4 of the 20 to 23 words
+    # sent are still in flight. Only carrier 0 is sent, so that every stray
+    # relief step adds to one count, and three of them send a slip beat.
+    scenario.phase("receive resets with the read pointer at 16 or more, words in flight")
+    setting = (1, 3, -32768)
+    scenario.configure(4, random_coefficients(scenario.random, 400), [setting] * 4)
+    scenario.reset_rx(4)
+    scenario.idle(30)
+    start = scenario.rx_time
+
+    def reset_after(count, drain, phase):
+        align = (phase - round(scenario.rx_time - start) - count - drain) % 3
+        if align:
+            scenario.idle(align)
+        if not drain:
+            scenario.truncate()
+        scenario.burst(count, order=(0,))
+        if drain:
+            scenario.idle(drain)
+        scenario.reset_rx(4)
+        scenario.idle(30)
+        scenario.read(model.ADDRESS_DROP_COUNT, 0)
+
+    for phase in range(3):
+        for count in (20, 21, 22, 23):
+            reset_after(count, 0, phase)
+    scenario.read(model.ADDRESS_STATUS, 0)
+
+    # Leave three outputs of a word before each reset with the FIFO empty, so
+    # that a stale word taken from the FIFO would complete it and be sent
+    def partial_outputs(count):
+        antenna = model.AntennaModel()
+        antenna.write(model.ADDRESS_CONTROL, 4)
+        antenna.write(model.ADDRESS_CARRIER, carrier_word(*setting))
+        for _ in range(count):
+            antenna.sample(0, 0)
+        return len(antenna.carriers[0].partial)
+
+    scenario.phase("receive resets with the read pointer at 16 or more, FIFO empty")
+    counts = [count for count in range(16, 32) if partial_outputs(count) == 3]
+    for phase, count in enumerate(counts[:3]):
+        reset_after(count, 12, phase)
+    scenario.read(model.ADDRESS_STATUS, 0)
+
+    # Check that no relief step was taken
+    for carrier in range(4):
+        scenario.read(model.ADDRESS_SLIP_COUNT + 4 * carrier, 0)
     scenario.op(OP_CHECK_SLIPS, 0)
     return scenario
 
