@@ -326,15 +326,26 @@ module rimu_axc_regfile (
         assign cfg_addr[a] = issue_address;
         assign cfg_wdata[a] = issue_data;
 
+        // Open the answer gate while this partition's access waits and
+        // select on the acknowledge. Keep cfg_ack off the gate enable,
+        // which is timed at the gate's clock pin ahead of its registers.
+        logic answer_open;
+
+        assign answer_open = ((step == STEP_WAIT) & partition_select[a]) | answer_clear;
+
         rimu_clkgate u_answer_gate (
             .clk       (clk_core),
-            .enable    (cfg_ack[a] | answer_clear),
+            .enable    (answer_open),
             .test_mode (test_mode),
             .gated_clk (answer_clock)
         );
 
         always_ff @(posedge answer_clock) begin
-            answer <= cfg_rdata[a] & {32{cfg_ack[a]}};
+            if (cfg_ack[a]) begin
+                answer <= cfg_rdata[a];
+            end else if (answer_clear) begin
+                answer <= '0;
+            end
         end
 
         assign answer_data[a] = answer;
