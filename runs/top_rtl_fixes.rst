@@ -59,3 +59,49 @@ placement fail by up to 137.6 ps, probably from congestion at the centre.
 The next step is a placement region for each slice's channel logic and for
 the centre merge, set by the flow. Not checked: a second global route
 after that change.
+
+Answer register of the register file
+------------------------------------
+
+After the top's clock tree (top clock tree record), the worst setup
+endpoint at SS was the enable of ``u_regfile.partition[3].u_answer_gate``
+(-167.3 ps, commit c890591). A partition's ``cfg_ack`` leaves the partition
+at up to 331 ps after its clock pin and crosses up to 440 um of the die to
+the register file. A clock gate's enable is timed at the gate's own clock
+pin, which stands ahead of its registers by the gated branch (150 to
+190 ps here), and the gate's setup is 76 to 107 ps, so this enable had
+about 250 ps less than a register input would have.
+
+The gate now opens from the register file's own state, while an access to
+that partition waits or at the clear step, and the register takes
+``cfg_rdata`` on a select by ``cfg_ack``. The answer is taken on the same
+edge as before, since the partition acknowledges in exactly one cycle of
+the wait step. ``cfg_ack`` reaches register inputs alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - Top bench, coverage
+     - every run passes, 99.0% / 98.9%
+     - unchanged
+   * - Mutants, all and control
+     - 28 of 30, 15 of 20
+     - 28 of 30, 14 of 20 (a partition mutant's proof now ends without a
+       verdict)
+   * - Top synthesis
+     - 32,683 cells, 27,166.2 um2
+     - 33,841 cells, 27,262.7 um2 (+0.36%)
+   * - Register file alone
+     - 4,803 cells, 671.7 um2
+     - 4,972 cells, 692.3 um2
+
+Most of the top's cell change comes from ABC remapping the flattened top.
+No layout has been built from this RTL: the routed top of the first full
+pass predates it. The writers' clock gate enables (``u_pointer_gate`` and
+``u_arrived_gate`` in ``rimu_axc_writer``) still come straight from the
+partitions' ``pk_*`` outputs, and ``plan_row`` adds a select and an 8-bit
+add between ``pk_carrier`` and a register. Those paths stay within each
+antenna's slice and have not been timed on their own.
