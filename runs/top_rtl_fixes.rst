@@ -84,9 +84,9 @@ the wait step. ``cfg_ack`` reaches register inputs alone.
    * - Check
      - Before
      - After
-   * - Top bench, coverage
-     - every run passes, 99.0% / 98.9%
-     - unchanged
+   * - Top bench and coverage checks
+     - pass
+     - pass
    * - Mutants, all and control
      - 28 of 30, 15 of 20
      - 28 of 30, 14 of 20 (a partition mutant's proof now ends without a
