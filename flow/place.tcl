@@ -5,9 +5,14 @@ source flow/load.tcl
 load_stage $build/4_1_global_place.odb
 estimate_parasitics -placement
 
-# Buffer every port and repair slew, capacitance and fanout
+# Buffer every port and repair slew, capacitance and fanout. Free the
+# test inputs first: under case analysis their nets are constants, which
+# buffer_ports and repair_design skip, and test_mode alone reached 443 ps
+# of slew at the routed partition's clock gates.
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Let legalization move a cell up to 120 um, because repair_design can drop a
 # long-wire buffer inside a partition's outline at the top
