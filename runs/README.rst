@@ -125,3 +125,21 @@ the clock tree. Area is standard-cell area without taps.
      -
      -
      -
+   * - `Top clock tree, padded clock gates <clock_rimu_axc.rst>`_
+     - d1d17d1
+     - clock tree
+     - -155.5
+     - -2,052
+     - -29.7
+     -
+     -
+     - 8,424
+   * - `Top routing <route_rimu_axc.rst>`_
+     - d5ce4d2
+     - global route; first router pass
+     - -253.9 (global route)
+     - -19,631
+     - -43.0
+     - 0
+     - 21,175 after one pass
+     - 8,424
