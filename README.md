@@ -64,6 +64,13 @@ Open:
   FIFO flush), which the partition bench run `test=rx_reset` checks, and the
   top's register file takes each partition's answer on a register select
   rather than a clock gate enable.
+- With receive resets back to back, the new flush took up to 29.9 ns in a
+  simulation of the FIFO alone with random synchronizer delay (not kept in
+  the repository), against the specification's 8 `clk_rx` and 8 `clk_core`
+  cycles (29.8 ns). Single resets took 21.5 to 24.2 ns.
+- The reference model keeps a carrier's mark position across a receive
+  reset, while the interface document loses the mark with the partial word.
+  No run reaches the case.
 - The partition's sign-off is OPEN on 153 slew misses, the worst on the
   unbuffered `test_mode` net. Placement now frees the test inputs while it
   buffers and repairs them, which removed every `test_mode` miss at the
