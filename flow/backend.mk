@@ -73,6 +73,6 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(STAMPS)/gds
 	    --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(BLOCK_LEFS) \
 	    $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 	GDS_ALLOW_EMPTY="$(subst $(eval) ,|,$(strip $(MACROS)))" klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
-	    -rd in_files="$(CELL_GDS) $(BLOCK_GDS) $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/gds/$(macro).gds)" \
+	    -rd in_files="$(CELL_GDS) $(BLOCK_GDS) $(wildcard $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/gds/$(macro).gds))" \
 	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
