@@ -67,3 +67,42 @@ Neither run wrote a database, because the router writes nothing before its
 last pass. The top's route script (``flow/rimu_axc.route.tcl``) now takes the
 number of passes as a setting, ``ROUTE_PASSES``, one for this first full
 pass.
+
+One pass
+--------
+
+With one pass (``make LEVEL=rimu_axc BUILD_ROOT=build/c THREADS=10 tcl
+TCL=flow/rimu_axc.route.tcl``, commit d5ce4d2 with the pass count fixed)
+the router took 73 minutes and left the same 21,175 markers, so its first
+pass repeats exactly at another thread count. Its marker file shows where
+they lie:
+
+.. list-table:: Markers by height above the core's south edge
+   :header-rows: 1
+
+   * - Band
+     - Markers
+   * - 0 to 60 um (partitions, bank bottoms)
+     - 1,616
+   * - 60 to 100 um (banks' upper half)
+     - 2,587
+   * - 100 to 130 um (scheduler and output stage)
+     - 16,711
+   * - 130 um and above
+     - 261
+
+Across the die, 17,362 of them lie between x = 200 and 600 um, over the
+centre two slices. So the detailed router fails in the band north of the
+banks, where the scheduler, the merge and the output stage are placed,
+although global routing found no overflow there. Clock nets are named in
+7,060 of the markers' sources. The hold buffers are not the cause: 1,502
+of 12,151 lie within 15 um of a bank. The next placement needs a lower
+density or more room in that band, and global routing needs its lower
+layers reserved there, before the router is run again.
+
+The finish stage placed fill and extracted the routed top. On that
+extraction it reports setup +127.5 ps at SS and hold -85.8 ps at SS and
+-57.9 ps at FF. With 3,371 shorts and 136 cut shorts in the route these
+figures are not sign-off figures. The GDS step first stopped on the kit's
+missing layout of ``fakeram_256x128``, which the stream step now leaves
+out (the banks stay empty cells, as before).
