@@ -91,11 +91,11 @@ they lie:
    * - 130 um and above
      - 261
 
-Across the die, 17,362 of them lie between x = 200 and 600 um, over the
+Across the die, 19,362 of them lie between x = 200 and 600 um, over the
 centre two slices. So the detailed router fails in the band north of the
 banks, where the scheduler, the merge and the output stage are placed,
-although global routing found no overflow there. Clock nets are named in
-7,060 of the markers' sources. The hold buffers are not the cause: 1,502
+although global routing found no overflow there. Of the nets that the
+markers name, 7,060 are clock nets and 28,021 others. The hold buffers are not the cause: 1,502
 of 12,151 lie within 15 um of a bank. The next placement needs a lower
 density or more room in that band, and global routing needs its lower
 layers reserved there, before the router is run again.
