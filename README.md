@@ -56,9 +56,12 @@ tree with the partition in every copy, and the top's clock trunk and tree
 Open:
 
 - The top's detailed route. The router's first pass takes 54 to 94 minutes
-  and leaves about 21,000 violations, and its second pass went at a tenth
-  an hour (top routing record). So the top has no GDS, no whole sign-off
-  run and no flat timing yet.
+  and leaves 21,175 violations, and its second pass went at a tenth an hour
+  (top routing record). Four fifths of the markers lie in the band north of
+  the banks over the centre two slices, where the scheduler, merge and
+  output stage are placed, so that band needs more room or a lower density
+  first. The top has no finished route, no whole sign-off run and no flat
+  timing yet.
 - Both levels must be laid out again with the current RTL: the partition's
   FIFO now clears its write pointer through a handshake (Specification,
   FIFO flush), which the partition bench run `test=rx_reset` checks, and the
