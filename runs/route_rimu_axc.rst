@@ -107,7 +107,7 @@ figures are not sign-off figures. The GDS step first stopped on the kit's
 missing layout of ``fakeram_256x128``, which the stream step now leaves
 out (the banks stay empty cells, as before).
 
-The GDS of the one-pass route streams in 1 minute (256 MB).
+The GDS of the one-pass route streams in about 2 minutes (256 MB).
 ``runs/images/rimu_axc_layout.png`` is its picture
 (``flow/layout_picture.py``), with the 21,175 markers still in it: the
 top's power straps cover most of the view, the banks stand in pairs beside
