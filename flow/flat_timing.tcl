@@ -173,6 +173,12 @@ report_checks -path_delay max -group_path_count 20 -format end
 report_checks -path_delay min -group_path_count 20 -format end
 report_checks -path_delay max -fields {slew capacitance fanout}
 report_checks -path_delay min -fields {slew capacitance fanout}
+
+# Show the output register's load enable from fft_ready, the one input that
+# is not registered
+puts "\nPaths from fft_ready"
+report_checks -path_delay max -from [get_ports fft_ready] -group_path_count 3 -fields {slew capacitance fanout}
+report_checks -path_delay min -from [get_ports fft_ready] -fields {slew capacitance fanout}
 sta::redirect_file_end
 puts "Wrote $::env(FLAT_REPORT)"
 
