@@ -88,8 +88,9 @@ class CarrierState:
         self.relief_count = 0
         self.history = [0] * CELLS
         self.partial = []
-        self.mark_pending = False
+        self.mark_pending = None
         self.mark_position = None
+        self.mark_exact = False
         self.lost = False
         self.outputs_made = 0
 
@@ -123,6 +124,8 @@ class AntennaModel:
             state.phase = 0
             state.fraction = 0
             state.partial = []
+            state.mark_position = None
+            state.mark_exact = False
             state.lost = False
             self._beat(KIND_LOSS, carrier)
 
@@ -162,9 +165,10 @@ class AntennaModel:
         return 0
 
     # Frame strobe
-    def strobe(self):
+    def strobe(self, exact=False):
+        """Mark each carrier's next output; an exact strobe's marks are also recorded."""
         for state in self.carriers:
-            state.mark_pending = True
+            state.mark_pending = "exact" if exact else "timed"
 
     # FIFO write side
     def receive(self, carrier, data, source=None):
@@ -215,14 +219,18 @@ class AntennaModel:
         self.records[carrier].append(("out", value, source))
         state.partial.append(value)
         if state.mark_pending:
-            state.mark_pending = False
+            state.mark_exact = state.mark_pending == "exact"
+            state.mark_pending = None
             state.mark_position = len(state.partial) - 1
         if len(state.partial) == 4:
             position = state.mark_position
             word = sum(sample << (32 * slot) for slot, sample in enumerate(state.partial))
             self._beat(KIND_DATA, carrier, word, position)
+            if position is not None and state.mark_exact:
+                self.records[carrier].append(("mark", position))
             state.partial = []
             state.mark_position = None
+            state.mark_exact = False
         state.fraction, adjustment = trim_step(state.fraction, state.trim)
         step = state.decimation + adjustment
         if step < 1:
@@ -240,6 +248,7 @@ class AntennaModel:
         state = self.carriers[carrier]
         state.partial = []
         state.mark_position = None
+        state.mark_exact = False
         self._beat(KIND_LOSS, carrier)
 
     def _beat(self, kind, carrier, data=0, mark_position=None):

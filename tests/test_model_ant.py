@@ -151,3 +151,30 @@ def test_mark_on_first_output_after_strobe():
     # Three outputs come before the strobe, so the next one is slot 3 of the first word
     data = [beat for beat in antenna.beats if beat[0] == model.KIND_DATA]
     assert [(beat[3], beat[4]) for beat in data] == [(1, 3), (0, 0)]
+
+
+def test_receive_reset_loses_the_mark_of_a_partial_word():
+    antenna = model.AntennaModel()
+    configure(antenna, 4, [0] * 64, [(1, 3, 0)])
+    antenna.sample(0, 0)
+    antenna.strobe(exact=True)
+    antenna.sample(0, 0)
+    assert antenna.carriers[0].mark_position is not None
+    antenna.rx_reset()
+    for _ in range(6):
+        antenna.sample(0, 0)
+    data = [beat for beat in antenna.beats if beat[0] == model.KIND_DATA]
+    assert data and all(beat[3] == 0 for beat in data)
+    assert all(record[0] != "mark" for record in antenna.records[0])
+
+
+def test_receive_reset_keeps_a_mark_still_to_be_made():
+    antenna = model.AntennaModel()
+    configure(antenna, 4, [0] * 64, [(1, 3, 0)])
+    antenna.strobe(exact=True)
+    antenna.rx_reset()
+    for _ in range(3):
+        antenna.sample(0, 0)
+    data = [beat for beat in antenna.beats if beat[0] == model.KIND_DATA]
+    assert [(beat[3], beat[4]) for beat in data] == [(1, 0)]
+    assert ("mark", 0) in antenna.records[0]
