@@ -50,6 +50,7 @@ RECORD_LOSS = 3
 RECORD_LOSS_ANY = 4
 RECORD_TRUNCATE = 5
 RECORD_CUT = 6
+RECORD_MARK = 7
 
 
 def xorshift(state):
@@ -153,8 +154,11 @@ class Scenario:
         self.op(OP_READ_ALTERNATIVE, (carrier << 48) | (address << 40))
         self.queue_core(3)
 
-    def strobe(self):
-        self.op(OP_STROBE)
+    def strobe(self, exact=False):
+        """A frame strobe; an exact one is sent with the link idle, so the model places its marks."""
+        self.op(OP_STROBE, int(exact))
+        if exact:
+            self.events.append(("strobe",))
         self.queue_core(1)
 
     def configure(self, interpolation, coefficients, carriers, drain=True):
@@ -277,6 +281,8 @@ class Scenario:
                         streams[carrier].append((RECORD_LOSS_ANY << 60) | (carrier << 58))
             elif kind == "core_reset":
                 antenna.core_reset()
+            elif kind == "strobe":
+                antenna.strobe(exact=True)
             for carrier in range(4):
                 for record in antenna.records[carrier]:
                     streams[carrier].append(self._record(carrier, record))
@@ -296,6 +302,8 @@ class Scenario:
             return (RECORD_LOSS << 60) | (carrier << 58)
         if record[0] == "slip":
             raise ValueError("the model made a slip without relief")
+        if record[0] == "mark":
+            return (RECORD_MARK << 60) | (carrier << 58) | record[1]
         _, value, source = record
         sent = self.samples[source][2]
         kind = RECORD_OUT
@@ -698,8 +706,34 @@ def build_marks():
         scenario.burst(scenario.random.randint(400, 480))
         scenario.strobe()
     scenario.burst(400)
+
+    # Send each strobe with the link idle, so that the model places the marks
+    scenario.phase("strobe, then a receive reset with the marks in partial words")
+    scenario.idle(40)
+    scenario.wait_core(200)
+    scenario.strobe(exact=True)
+    scenario.wait_config()
+    scenario.burst(4)
+    scenario.idle(20)
+    scenario.wait_core(100)
+    scenario.reset_rx(6)
+    scenario.idle(30)
+    scenario.burst(120)
+    scenario.phase("strobe, then a receive reset before any output")
+    scenario.idle(40)
+    scenario.wait_core(200)
+    scenario.strobe(exact=True)
+    scenario.wait_config()
+    scenario.reset_rx(6)
+    scenario.idle(30)
+    scenario.burst(120)
     scenario.idle(40)
     scenario.op(OP_CHECK_SLIPS, 0)
+
+    # Check that some marks are lost with their words and the others kept
+    marks = sum(1 for stream in scenario.run_model(0) for record in stream if record >> 60 == RECORD_MARK)
+    if not 4 <= marks < 8:
+        raise ValueError(f"the marks run keeps {marks} of its 8 exact marks")
     return scenario
 
 

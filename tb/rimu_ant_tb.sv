@@ -45,6 +45,7 @@ module rimu_ant_tb;
     localparam logic [3:0] RECORD_LOSS_ANY = 4'd4;
     localparam logic [3:0] RECORD_TRUNCATE = 4'd5;
     localparam logic [3:0] RECORD_CUT = 4'd6;
+    localparam logic [3:0] RECORD_MARK = 4'd7;
 
     localparam logic [7:0] ADDRESS_DROP_COUNT = 8'h08;
     localparam logic [7:0] ADDRESS_SLIP_COUNT = 8'h20;
@@ -269,12 +270,13 @@ module rimu_ant_tb;
 
     // Match a data beat against one alternative
     task automatic match_data(input int carrier, input int alternative, input logic [127:0] data,
-                              output int sources [4], output int previous_source, output bit has_previous);
+                              output int sources [4], output int previous_source, output bit has_previous, output int model_mark);
         int position;
         int taken;
         logic [63:0] record;
         position = queue_position[carrier][alternative];
         taken = 0;
+        model_mark = -1;
         has_previous = has_last[carrier][alternative];
         previous_source = last_source[carrier][alternative];
         while (taken < 4) begin
@@ -290,7 +292,7 @@ module rimu_ant_tb;
                     taken++;
                 end
                 RECORD_TRUNCATE: truncating[carrier][alternative] = 1'b1;
-                RECORD_LOSS_ANY: ;
+                RECORD_LOSS_ANY, RECORD_MARK: ;
                 RECORD_LOSS: begin
                     kill(carrier, alternative, $sformatf("data beat %0d where the model sends a loss beat (%s)", data_beats[carrier], describe(carrier, alternative)));
                     return;
@@ -304,6 +306,12 @@ module rimu_ant_tb;
                     return;
                 end
             endcase
+            position++;
+        end
+
+        // Take the mark that the model gives after the word's outputs
+        if (record_type(carrier, alternative, position) == RECORD_MARK) begin
+            model_mark = int'(expected_queue[carrier][alternative][position][1:0]);
             position++;
         end
         queue_position[carrier][alternative] = position;
@@ -321,6 +329,7 @@ module rimu_ant_tb;
             case (record_type(carrier, alternative, position))
                 RECORD_OUT, RECORD_OUT_ANY: outputs++;
                 RECORD_TRUNCATE: truncating[carrier][alternative] = 1'b1;
+                RECORD_MARK: ;
                 RECORD_LOSS_ANY: begin
                     if (outputs == 0 || truncating[carrier][alternative]) begin
                         int ahead;
@@ -543,9 +552,18 @@ module rimu_ant_tb;
                             if (pk_mark) fail("mark in a run without frame strobes");
                         end else begin
                             for (int alternative = 0; alternative < 8; alternative++) begin
+                                int model_mark;
                                 if (!alive[carrier][alternative]) continue;
-                                match_data(carrier, alternative, pk_data, sources, previous_source, has_previous);
-                                if (alive[carrier][alternative] && pk_mark && !marked_checked) begin
+                                match_data(carrier, alternative, pk_data, sources, previous_source, has_previous, model_mark);
+                                if (!alive[carrier][alternative]) continue;
+
+                                // Compare marks with the model where it gives them, else check them against the strobe times
+                                if (model_mark >= 0) begin
+                                    if (pk_mark !== 1'b1 || int'(pk_mark_pos) != model_mark) begin
+                                        kill(carrier, alternative, $sformatf("data beat %0d has mark %b at position %0d, model mark at position %0d (%s)",
+                                             data_beats[carrier], pk_mark, pk_mark_pos, model_mark, describe(carrier, alternative)));
+                                    end
+                                end else if (pk_mark && !marked_checked) begin
                                     check_mark(carrier, sources, previous_source, has_previous);
                                     marked_checked = 1'b1;
                                 end
@@ -666,8 +684,12 @@ module rimu_ant_tb;
             OP_STROBE: begin
                 @(negedge clk_core);
                 frm_strobe = 1'b1;
-                if (strobe_count < STROBE_LIMIT) strobe_time[strobe_count] = $realtime;
-                strobe_count++;
+
+                // Leave a strobe sent with the link idle to the model's marks
+                if (!operation[0]) begin
+                    if (strobe_count < STROBE_LIMIT) strobe_time[strobe_count] = $realtime;
+                    strobe_count++;
+                end
                 @(negedge clk_core);
                 frm_strobe = 1'b0;
             end
