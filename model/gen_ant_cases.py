@@ -42,6 +42,7 @@ OP_CHECK_SPACING = 0x15
 OP_CHECK_LOSSES = 0x16
 OP_FLUSH_BOUND = 0x17
 OP_RELIEF_TRIM = 0x18
+OP_CORE_PULSE = 0x1D
 
 # Expected record types
 RECORD_OUT = 1
@@ -184,6 +185,13 @@ class Scenario:
         self.events.append(("core_reset",))
         start = self.queue_core(cycles + 2)
         return start + (cycles + 1) / CORE_PER_RX
+
+    def pulse_core(self, length_ps, offset_ps):
+        """A core reset pin pulse with the link idle, then reads of ANT_STATUS."""
+        self.op(OP_CORE_PULSE, (offset_ps << 32) | length_ps)
+        self.events.append(("cut",))
+        self.events.append(("core_reset",))
+        self.rx_time += (offset_ps + length_ps) / 1000 / RX_PERIOD_NS + 30 / CORE_PER_RX
 
     def truncate(self):
         self.events.append(("truncate",))
@@ -593,6 +601,22 @@ def build_resets():
     scenario.burst(40)
     scenario.wait_config()
     scenario.configure(4, coefficients, carriers)
+    scenario.burst(200)
+    scenario.idle(40)
+
+    # Pulse the core reset for the shortest time the interface allows
+    # The read side must keep its hold until the write side's flush reaches it,
+    # so ANT_STATUS reads a level of zero while no sample has been sent since.
+    scenario.phase("core resets of four cycles with the link idle")
+    core_ps = CORE_PERIOD_NS * 1000
+    for _ in range(12):
+        scenario.burst(scenario.random.randint(5, 27))
+        scenario.idle(20)
+        scenario.wait_core(100)
+        scenario.wait_config()
+        scenario.pulse_core(int(core_ps * scenario.random.uniform(4.02, 4.6)), scenario.random.randrange(int(core_ps)))
+        scenario.loss_any()
+        scenario.configure(4, coefficients, carriers)
     scenario.burst(200)
     scenario.idle(40)
     scenario.op(OP_CHECK_SLIPS, 0)

@@ -37,6 +37,7 @@ module rimu_ant_tb;
     localparam logic [7:0] OP_CHECK_LOSSES = 8'h16;
     localparam logic [7:0] OP_FLUSH_BOUND = 8'h17;
     localparam logic [7:0] OP_RELIEF_TRIM = 8'h18;
+    localparam logic [7:0] OP_CORE_PULSE = 8'h1D;
 
     // Expected record types
     localparam logic [3:0] RECORD_OUT = 4'd1;
@@ -47,6 +48,7 @@ module rimu_ant_tb;
     localparam logic [3:0] RECORD_CUT = 4'd6;
     localparam logic [3:0] RECORD_MARK = 4'd7;
 
+    localparam logic [7:0] ADDRESS_STATUS = 8'h04;
     localparam logic [7:0] ADDRESS_DROP_COUNT = 8'h08;
     localparam logic [7:0] ADDRESS_SLIP_COUNT = 8'h20;
 
@@ -625,6 +627,53 @@ module rimu_ant_tb;
         return {quadrature, in_phase};
     endfunction
 
+    // Hold a reset pin low for a time that need not be whole cycles
+    real trial_core_release = 0.0;
+
+    task automatic hold_core_reset(input real length);
+        rst_core_n = 1'b0;
+        core_reset_assert_time = $realtime;
+
+        // Mark the core logic in reset from four cycles after the pin falls until two after it rises
+        // The synchronized reset falls at most three cycles after the pin, and the
+        // registers take it on the next edge.
+        #(4.0 * core_period);
+        core_in_reset = 1'b1;
+        request_cycle_valid = 0;
+        cut_streams();
+        #(length - 4.0 * core_period);
+        rst_core_n = 1'b1;
+        trial_core_release = $realtime;
+        core_reset_release_time = $realtime;
+        fork
+            begin
+                repeat (2) @(negedge clk_core);
+                core_in_reset = 1'b0;
+            end
+        join_none
+    endtask
+
+    // Wait until the core logic has surely left reset, three cycles after the pin rose
+    task automatic wait_core_release();
+        while ($realtime < trial_core_release + 3.0 * core_period) @(posedge clk_core);
+    endtask
+
+    // Pulse the core reset with the link idle, then see the level stay at zero
+    task automatic run_core_pulse(input logic [63:0] operation);
+        logic [31:0] status;
+        #(real'(operation[47:32]) * 0.001);
+        hold_core_reset(real'(operation[31:0]) * 0.001);
+        $display("core reset of %0.2f cycles released at %0.3f ns", real'(operation[31:0]) * 0.001 / core_period, trial_core_release);
+        wait_core_release();
+        for (int read = 0; read < 8; read++) begin
+            config_access(1'b0, ADDRESS_STATUS, '0, status);
+            if (status[4:0] != 5'd0) begin
+                fail($sformatf("ANT_STATUS reads %08h %0d cycles after the core reset, but no sample was sent since before it",
+                     status, 3 * read + 3));
+            end
+        end
+    endtask
+
     // Run one configuration access with its timing checks
     task automatic config_access(input bit write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] read_data);
         @(negedge clk_core);
@@ -923,6 +972,7 @@ module rimu_ant_tb;
                     end
                 end
                 OP_RELIEF_TRIM: relief_trim[operation[49:48]] = int'($signed(operation[15:0]));
+                OP_CORE_PULSE: run_core_pulse(operation);
                 OP_MARKS: begin
                     mark_carriers = int'(operation[3:0]);
                     mark_latency_cycles = int'(operation[31:16]);
