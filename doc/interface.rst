@@ -516,8 +516,10 @@ Resets
        low. Core registers keep their values.
 
 After any reset ends, samples are dropped and counted until the FIFO's flush
-has completed, which is at most 8 ``clk_rx`` cycles plus 8 ``clk_core``
-cycles after the later of the two resets ends.
+has completed. A sample taken more than 10 ``clk_rx`` cycles plus 10
+``clk_core`` cycles (37.3 ns) after the later of the two reset pins rises is
+not dropped by the flush. The specification derives this bound (Rimu-AXC
+specification, FIFO flush).
 
 Register access against a reset
 -------------------------------

@@ -163,6 +163,74 @@ The write side drops and counts every sample until its clear. While the read
 side holds, ``DROP_COUNT`` keeps its value, or reads zero after a receive
 reset, and the level in ``ANT_STATUS`` reads zero.
 
+The flush bound in the interface document (Rimu-AXC interface, Resets) is
+derived from the depths of these crossings. A level that crosses through
+``rimu_sync`` is acted on two to three cycles of the receiving clock after
+the edge that changed it. It takes three when it changes just after an edge,
+or just before one where the first flop resolves late. Each level of the
+handshakes can therefore cost three cycles. The reset synchronizer lets a
+domain's logic run again at most three of its cycles after the pin rises.
+
+A core reset that ends last gives the longest flush. While the core is in
+reset the request handshake keeps cycling, because ``flush_request`` falls
+when ``flush_ack`` is seen and rises again once it falls, and
+``flush_core`` keeps it asking after the reset. Take a reset that ends just
+as ``flush_request`` falls. The read side then answers the pending
+``flush_want`` on its first cycle out of reset, and the write side clears
+and lowers ``flush_want``. Meanwhile the write side lowers ``flush_ack``, the
+read side raises ``flush_request`` again, and the write side takes it as a
+new pending flush, within 3 ``clk_core`` plus 6 ``clk_rx`` cycles of the
+core logic leaving reset.
+If the request arrives after ``flush_want`` fell but before the write side
+sees ``flush_want_ack`` fall, a second round must run:
+
+.. list-table:: Longest flush, counted from the core reset pin's rise
+   :header-rows: 1
+
+   * - Step
+     - ``clk_rx``
+     - ``clk_core``
+   * - Core logic leaves reset
+     -
+     - 3
+   * - ``flush_want_ack`` rises on the first cycle out of reset
+     -
+     - 1
+   * - Write side sees it, clears, and lowers ``flush_want`` a cycle later
+     - 4
+     -
+   * - Read side sees ``flush_want`` fall and lowers ``flush_want_ack``
+     -
+     - 3
+   * - Write side sees ``flush_want_ack`` low and raises ``flush_want``
+     - 3
+     -
+   * - Read side, still holding, sees ``flush_want`` and answers at once
+     -
+     - 3
+   * - Write side sees the answer and clears
+     - 3
+     -
+   * - Total
+     - 10
+     - 10
+
+The sample that reaches the FIFO on the edge after this clear is the last
+one dropped, and it was taken at ``rx_*`` one ``clk_rx`` cycle earlier, on
+the clear's own edge. The bound is thus 10 ``clk_rx`` plus 10 ``clk_core``
+cycles, 37.3 ns at the nominal clocks. At the top the sample is taken at
+``rxN_*`` one more cycle earlier, so the bound holds there too.
+
+A receive reset that ends last is shorter. The worst case starts just after
+``flush_want`` fell, while ``flush_want_ack`` is still high. The read side
+sees the fall (3 ``clk_core``), the write side sees ``flush_want_ack`` low
+and raises ``flush_want`` again (3 ``clk_rx``), the read side takes its hold
+and answers a cycle later (4 ``clk_core``), and the write side clears when
+it sees the answer (3 ``clk_rx``). Because the pin must stay low for four
+cycles, this starts more than one ``clk_rx`` cycle before the pin rises, so
+the last dropped sample is taken within 5 ``clk_rx`` plus 7 ``clk_core``
+cycles (20.7 ns) of the release.
+
 Relief
 ~~~~~~
 
