@@ -42,7 +42,8 @@
       "+test=core_reset",
       "+test=changes",
       "+test=marks",
-      "+test=registers"
+      "+test=registers",
+      "+test=flush"
     ]
   },
   "spec": "doc/interface.rst",

@@ -42,6 +42,10 @@ OP_CHECK_SPACING = 0x15
 OP_CHECK_LOSSES = 0x16
 OP_FLUSH_BOUND = 0x17
 OP_RELIEF_TRIM = 0x18
+OP_RX_STRETCH = 0x19
+OP_FLUSH_LIMIT = 0x1A
+OP_FLUSH_TRIAL = 0x1B
+OP_FLUSH_REPORT = 0x1C
 OP_CORE_PULSE = 0x1D
 
 # Expected record types
@@ -52,6 +56,10 @@ RECORD_LOSS_ANY = 4
 RECORD_TRUNCATE = 5
 RECORD_CUT = 6
 RECORD_MARK = 7
+
+# Flush bound in clk_rx and clk_core cycles (Rimu-AXC interface, Resets)
+FLUSH_LIMIT_RX = 10
+FLUSH_LIMIT_CORE = 10
 
 
 def xorshift(state):
@@ -761,6 +769,57 @@ def build_marks():
     return scenario
 
 
+def build_flush():
+    scenario = Scenario("flush", 22)
+    generator = scenario.random
+    core_ps = CORE_PERIOD_NS * 1000
+    rx_ps = RX_PERIOD_NS * 1000
+
+    def length(cycles_low, cycles_high, period):
+        return int(generator.uniform(cycles_low, cycles_high) * period)
+
+    scenario.phase(f"pass-through filter on carrier 0, flush bound {FLUSH_LIMIT_RX} clk_rx plus {FLUSH_LIMIT_CORE} clk_core cycles")
+    scenario.op(OP_FLUSH_LIMIT, (FLUSH_LIMIT_RX << 8) | FLUSH_LIMIT_CORE)
+
+    # Draw one or two resets a trial, at a new phase of clk_rx against clk_core
+    # Each window is (core, start, end) in ps, and a pin stays low for at least
+    # four cycles of its clock.
+    patterns = ["receive"] * 3 + ["core"] * 6 + ["receive last"] * 3 + ["core last"] * 4 + ["receive twice"] * 2 + ["core twice"] * 2
+    for _ in range(300):
+        pattern = generator.choice(patterns)
+        rx_length = length(4.02, 6, rx_ps) if generator.random() < 0.6 else length(6, 40, rx_ps)
+        core_length = length(4.02, 8, core_ps) if generator.random() < 0.3 else length(8, 130, core_ps)
+        if pattern == "receive":
+            windows = [(0, 0, rx_length)]
+        elif pattern == "core":
+            windows = [(1, 0, core_length)]
+        elif pattern in ("receive last", "core last"):
+            later = int(generator.uniform(0, 30000))
+            if pattern == "receive last":
+                windows = [(1, 0, core_length), (0, core_length + later - rx_length, core_length + later)]
+            else:
+                windows = [(0, 0, rx_length), (1, rx_length + later - core_length, rx_length + later)]
+        elif pattern == "receive twice":
+            gap = length(1, 12, rx_ps)
+            windows = [(0, 0, rx_length), (0, rx_length + gap, rx_length + gap + length(4.02, 6, rx_ps))]
+        else:
+            gap = length(1, 40, core_ps)
+            windows = [(1, 0, core_length), (1, core_length + gap, core_length + gap + length(4.02, 8, core_ps))]
+        windows.sort(key=lambda window: window[1])
+        start = windows[0][1]
+        first = windows[0]
+        value = (first[0] << 55) | ((first[2] - first[1]) // 10 << 36)
+        if len(windows) == 1:
+            value |= 2 << 53
+        else:
+            second = windows[1]
+            value |= (second[0] << 53) | ((second[2] - second[1]) // 10 << 19) | ((second[1] - start) // 10)
+        scenario.op(OP_RX_STRETCH, generator.randrange(int(rx_ps)))
+        scenario.op(OP_FLUSH_TRIAL, value, comment=pattern)
+    scenario.op(OP_FLUSH_REPORT)
+    return scenario
+
+
 def build_registers():
     scenario = Scenario("registers", 19)
     shadow = model.AntennaModel()
@@ -815,7 +874,7 @@ def build_registers():
 
 def build_all(rx_parts_per_million):
     return [build_workload(), build_configs(), build_spacing(), build_relief(rx_parts_per_million), build_overflow(),
-            build_rx_reset(), build_resets(), build_core_reset(), build_changes(), build_marks(), build_registers()]
+            build_rx_reset(), build_resets(), build_core_reset(), build_changes(), build_marks(), build_registers(), build_flush()]
 
 
 def main():

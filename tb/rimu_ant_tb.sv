@@ -10,6 +10,8 @@ module rimu_ant_tb;
     localparam int SAMPLE_LIMIT = 16384;
     localparam int ERROR_LIMIT = 10;
     localparam int STROBE_LIMIT = 64;
+    localparam int FLUSH_SAMPLES = 24;
+    localparam int FLUSH_PADDING = 8;
     localparam real WATCHDOG_NS = 150000.0;
 
     // Stimulus operations
@@ -37,6 +39,10 @@ module rimu_ant_tb;
     localparam logic [7:0] OP_CHECK_LOSSES = 8'h16;
     localparam logic [7:0] OP_FLUSH_BOUND = 8'h17;
     localparam logic [7:0] OP_RELIEF_TRIM = 8'h18;
+    localparam logic [7:0] OP_RX_STRETCH = 8'h19;
+    localparam logic [7:0] OP_FLUSH_LIMIT = 8'h1A;
+    localparam logic [7:0] OP_FLUSH_TRIAL = 8'h1B;
+    localparam logic [7:0] OP_FLUSH_REPORT = 8'h1C;
     localparam logic [7:0] OP_CORE_PULSE = 8'h1D;
 
     // Expected record types
@@ -48,8 +54,11 @@ module rimu_ant_tb;
     localparam logic [3:0] RECORD_CUT = 4'd6;
     localparam logic [3:0] RECORD_MARK = 4'd7;
 
+    localparam logic [7:0] ADDRESS_CONTROL = 8'h00;
     localparam logic [7:0] ADDRESS_STATUS = 8'h04;
     localparam logic [7:0] ADDRESS_DROP_COUNT = 8'h08;
+    localparam logic [7:0] ADDRESS_CARRIER = 8'h10;
+    localparam logic [7:0] ADDRESS_COEFFICIENT = 8'h80;
     localparam logic [7:0] ADDRESS_SLIP_COUNT = 8'h20;
 
     // Design ports
@@ -157,6 +166,23 @@ module rimu_ant_tb;
     int  mark_carriers = 0;
     int  mark_latency_cycles = 64;
 
+    // Link clock phase shift, taken by the next half period
+    real rx_stretch = 0.0;
+
+    // Flush trials
+    bit  flush_mode = 1'b0;
+    int  flush_trial = 0;
+    int  flush_limit_rx = 0;
+    int  flush_limit_core = 0;
+    bit  flush_seen [FLUSH_SAMPLES + FLUSH_PADDING + 1];
+    int  flush_last_seen = 0;
+    real flush_send_time [FLUSH_SAMPLES + FLUSH_PADDING + 1];
+    int  flush_loss_beats [4];
+    int  flush_trials [2];
+    real flush_worst [2];
+    string flush_worst_text [2];
+    int  flush_silent = 0;
+
     // Throughput window
     bit  measuring = 1'b0;
     bit  measure_started = 1'b0;
@@ -209,7 +235,8 @@ module rimu_ant_tb;
         forever begin
             #(next_edge - $realtime);
             clk_rx = ~clk_rx;
-            next_edge = next_edge + rx_period / 2.0;
+            next_edge = next_edge + rx_period / 2.0 + rx_stretch;
+            rx_stretch = 0.0;
         end
     endtask
 
@@ -552,6 +579,10 @@ module rimu_ant_tb;
                                 for (int slot = 0; slot < 4; slot++) relief_output(carrier, pk_data[32*slot +: 32]);
                             end
                             if (pk_mark) fail("mark in a run without frame strobes");
+                        end else if (flush_mode) begin
+                            if (carrier != 0) fail($sformatf("data beat of carrier %0d, which is disabled", carrier));
+                            if (pk_mark) fail("mark in a run without frame strobes");
+                            for (int slot = 0; slot < 4; slot++) flush_output(pk_data[32*slot +: 32]);
                         end else begin
                             for (int alternative = 0; alternative < 8; alternative++) begin
                                 int model_mark;
@@ -577,6 +608,7 @@ module rimu_ant_tb;
                         if (pk_data !== '0 || pk_mark !== 1'b0 || pk_mark_pos !== 2'd0) fail("loss beat with data or mark");
                         if (relief_mode && relief_samples != 0) fail($sformatf("carrier %0d loss beat while relief should hold the FIFO", carrier));
                         else if (relief_mode) overflow_losses[carrier]++;
+                        else if (flush_mode) flush_loss_beats[carrier]++;
                         else begin
                             for (int alternative = 0; alternative < 8; alternative++) begin
                                 if (alive[carrier][alternative]) match_loss(carrier, alternative);
@@ -627,8 +659,37 @@ module rimu_ant_tb;
         return {quadrature, in_phase};
     endfunction
 
+    // Drive one tagged sample of carrier 0 for the flush trials
+    task automatic flush_send(input int number, input logic [31:0] data);
+        @(negedge clk_rx);
+        rx_valid = 1'b1;
+        rx_carrier = 2'd0;
+        rx_data = data;
+        if (number > 0) flush_send_time[number] = $realtime;
+    endtask
+
+    // Note one pass-through output of the flush trials
+    task automatic flush_output(input logic [31:0] value);
+        int number;
+        if (value == '0) return;
+        number = int'(value[15:0]);
+        if (value[31:16] == 16'(flush_trial) && number >= 1 && number <= FLUSH_SAMPLES + FLUSH_PADDING) begin
+            if (number <= flush_last_seen) fail($sformatf("trial %0d: sample %0d came out after sample %0d", flush_trial, number, flush_last_seen));
+            flush_seen[number] = 1'b1;
+            flush_last_seen = number;
+        end
+    endtask
+
     // Hold a reset pin low for a time that need not be whole cycles
+    real trial_rx_release = 0.0;
     real trial_core_release = 0.0;
+
+    task automatic hold_rx_reset(input real length);
+        rst_rx_n = 1'b0;
+        #(length);
+        rst_rx_n = 1'b1;
+        trial_rx_release = $realtime;
+    endtask
 
     task automatic hold_core_reset(input real length);
         rst_core_n = 1'b0;
@@ -640,7 +701,7 @@ module rimu_ant_tb;
         #(4.0 * core_period);
         core_in_reset = 1'b1;
         request_cycle_valid = 0;
-        cut_streams();
+        if (!flush_mode) cut_streams();
         #(length - 4.0 * core_period);
         rst_core_n = 1'b1;
         trial_core_release = $realtime;
@@ -656,6 +717,153 @@ module rimu_ant_tb;
     // Wait until the core logic has surely left reset, three cycles after the pin rose
     task automatic wait_core_release();
         while ($realtime < trial_core_release + 3.0 * core_period) @(posedge clk_core);
+    endtask
+
+    // Program carrier 0 to pass its samples through three samples late
+    task automatic flush_configure();
+        logic [31:0] value;
+        config_access(1'b1, ADDRESS_CONTROL, 32'd2, value);
+        config_access(1'b1, ADDRESS_CARRIER, 32'h0000_0201, value);
+        config_access(1'b1, ADDRESS_COEFFICIENT + 8'h0C, 32'h0000_0400, value);
+    endtask
+
+    // Run one flush trial: one or two resets, then numbered samples from the later release on
+    task automatic run_flush_trial(input logic [63:0] operation);
+        bit first_core;
+        int second_kind;
+        bit has_rx;
+        bit has_core;
+        bit later_core;
+        real first_length;
+        real second_length;
+        real second_start;
+        real release_time;
+        real span;
+        real limit;
+        real early_end;
+        logic [31:0] drops_before;
+        logic [31:0] drops_after;
+        int pre_count;
+        int first_kept;
+        int last_lost;
+        int lost;
+        int counted;
+        int early;
+        string later_name;
+
+        first_core = operation[55];
+        second_kind = int'(operation[54:53]);
+        first_length = real'(operation[52:36]) * 0.01;
+        second_length = real'(operation[35:19]) * 0.01;
+        second_start = real'(operation[18:0]) * 0.01;
+        has_rx = !first_core || second_kind == 0;
+        has_core = first_core || second_kind == 1;
+        flush_trial++;
+        flush_last_seen = 0;
+        for (int index = 0; index <= FLUSH_SAMPLES + FLUSH_PADDING; index++) flush_seen[index] = 1'b0;
+        for (int carrier = 0; carrier < 4; carrier++) flush_loss_beats[carrier] = 0;
+
+        // Leave samples in the FIFO and its write pointer away from zero
+        pre_count = 3 + flush_trial % 11;
+        for (int number = 1; number <= pre_count; number++) flush_send(0, {1'b1, 15'(flush_trial), 16'(number)});
+        idle_rx(4);
+        config_access(1'b0, ADDRESS_DROP_COUNT, '0, drops_before);
+
+        // Apply the resets
+        trial_rx_release = -1.0;
+        trial_core_release = -1.0;
+        fork
+            begin
+                if (first_core) hold_core_reset(first_length);
+                else hold_rx_reset(first_length);
+            end
+            begin
+                if (second_kind != 2) begin
+                    #(second_start);
+                    if (second_kind == 1) hold_core_reset(second_length);
+                    else hold_rx_reset(second_length);
+                end
+            end
+        join
+        later_core = has_core && trial_core_release >= trial_rx_release;
+        later_name = later_core ? "core" : "receive";
+        release_time = later_core ? trial_core_release : trial_rx_release;
+
+        // Send numbered samples, and restore the filter once the core logic is out of reset
+        fork
+            begin
+                for (int number = 1; number <= FLUSH_SAMPLES + FLUSH_PADDING; number++) begin
+                    flush_send(number, {1'b0, 15'(flush_trial), 16'(number)});
+                end
+                idle_rx(1);
+            end
+            begin
+                if (has_core) begin
+                    wait_core_release();
+                    flush_configure();
+                end
+            end
+        join
+        repeat (60) @(negedge clk_core);
+        config_access(1'b0, ADDRESS_DROP_COUNT, '0, drops_after);
+
+        // Find the last sample that did not come through
+        first_kept = 0;
+        last_lost = 0;
+        lost = 0;
+        for (int number = 1; number <= FLUSH_SAMPLES; number++) begin
+            if (flush_seen[number] && first_kept == 0) first_kept = number;
+            if (!flush_seen[number]) begin
+                lost++;
+                last_lost = number;
+                if (first_kept != 0) fail($sformatf("trial %0d: sample %0d lost after sample %0d came through", flush_trial, number, first_kept));
+            end
+        end
+        if (first_kept == 0) begin
+            fail($sformatf("trial %0d: none of the %0d samples sent after the reset came through", flush_trial, FLUSH_SAMPLES));
+            return;
+        end
+
+        // Compare the lost samples with the drop count
+        // A sample taken before the write side can know of the reset is lost without a
+        // count: up to three cycles after a receive reset pin rises, while its logic may
+        // still be in reset, and up to two clk_rx cycles after a core reset pin rises,
+        // because the core logic enters reset at most three clk_core cycles after the pin
+        // falls and its flush request crosses in at most three clk_rx cycles.
+        counted = has_rx ? int'(drops_after[15:0]) : int'(16'(drops_after - drops_before));
+        early_end = release_time + (later_core ? 2.0 : 3.0) * rx_period;
+        early = 0;
+        for (int number = 1; number <= FLUSH_SAMPLES; number++) begin
+            if (!flush_seen[number] && flush_send_time[number] + 0.5 * rx_period <= early_end) early++;
+        end
+        if (counted > lost) fail($sformatf("trial %0d: DROP_COUNT counts %0d drops for %0d samples lost", flush_trial, counted, lost));
+        if (lost - counted > early) begin
+            flush_silent++;
+            fail($sformatf("trial %0d: %0d of the samples taken after the %s reset had ended were lost without a count in DROP_COUNT (%0d lost, %0d counted)",
+                 flush_trial, lost - counted - early, later_name, lost, counted));
+        end
+
+        // Check the loss beats of a receive reset on its own
+        if (has_rx && !has_core) begin
+            for (int carrier = 0; carrier < 4; carrier++) begin
+                if (flush_loss_beats[carrier] == 0) fail($sformatf("trial %0d: no loss beat of carrier %0d after the receive reset", flush_trial, carrier));
+            end
+        end
+
+        // Check the time from the later release to the last sample that did not come through
+        span = last_lost == 0 ? 0.0 : flush_send_time[last_lost] + 0.5 * rx_period - release_time;
+        limit = flush_limit_rx * rx_period + flush_limit_core * core_period;
+        $display("flush trial %0d: %s reset last, %0d samples lost, %0d counted, the last taken %0.3f ns after the release",
+                 flush_trial, later_name, lost, counted, span);
+        if (span > limit) begin
+            fail($sformatf("trial %0d: a sample taken %0.3f ns after the later reset pin rose was dropped, past the bound of %0.3f ns",
+                 flush_trial, span, limit));
+        end
+        flush_trials[later_core]++;
+        if (span > flush_worst[later_core]) begin
+            flush_worst[later_core] = span;
+            flush_worst_text[later_core] = $sformatf("trial %0d", flush_trial);
+        end
     endtask
 
     // Pulse the core reset with the link idle, then see the level stay at zero
@@ -866,7 +1074,7 @@ module rimu_ant_tb;
             string why;
             complete = 1'b0;
             why = "";
-            if (relief_mode) complete = 1'b1;
+            if (relief_mode || flush_mode) complete = 1'b1;
             for (int alternative = 0; alternative < 8 && !complete; alternative++) begin
                 int outputs;
                 bit blocked;
@@ -972,6 +1180,27 @@ module rimu_ant_tb;
                     end
                 end
                 OP_RELIEF_TRIM: relief_trim[operation[49:48]] = int'($signed(operation[15:0]));
+                OP_RX_STRETCH: begin
+                    @(negedge clk_rx);
+                    rx_stretch = real'(operation[31:0]) * 0.001;
+                end
+                OP_FLUSH_LIMIT: begin
+                    flush_mode = 1'b1;
+                    flush_limit_rx = int'(operation[15:8]);
+                    flush_limit_core = int'(operation[7:0]);
+                    flush_configure();
+                    $display("flush bound %0d clk_rx plus %0d clk_core cycles, %0.3f ns", flush_limit_rx, flush_limit_core,
+                             flush_limit_rx * rx_period + flush_limit_core * core_period);
+                end
+                OP_FLUSH_TRIAL: run_flush_trial(operation);
+                OP_FLUSH_REPORT: begin
+                    $display("%0d trials with the receive reset last: latest lost sample taken %0.3f ns after the release (%s)",
+                             flush_trials[0], flush_worst[0], flush_worst_text[0]);
+                    $display("%0d trials with the core reset last: latest lost sample taken %0.3f ns after the release (%s)",
+                             flush_trials[1], flush_worst[1], flush_worst_text[1]);
+                    $display("%0d trials lost samples without a count after the reset had ended", flush_silent);
+                    if (flush_trials[0] == 0 || flush_trials[1] == 0) fail("the flush trials did not end with each kind of reset");
+                end
                 OP_CORE_PULSE: run_core_pulse(operation);
                 OP_MARKS: begin
                     mark_carriers = int'(operation[3:0]);
