@@ -117,7 +117,8 @@
       "+test=regsweep",
       "+test=reconfig",
       "+test=overrun",
-      "+test=drift"
+      "+test=drift",
+      "+test=ringsize"
     ]
   },
   "spec": "doc/interface.rst",

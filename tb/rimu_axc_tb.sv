@@ -888,6 +888,7 @@ module rimu_axc_tb;
             "reconfig": run_reconfigure();
             "overrun": run_overrun();
             "drift": run_drift();
+            "ringsize": run_ring_size();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

@@ -863,3 +863,28 @@
         expect_windows(12, 8, "beside the slips");
         foreach (drift_rings[i]) expect_status(drift_rings[i], 1, 0, 0);
     endtask
+
+    // Rings of 48 and 60 rows, sizes that do not divide 1,024 rows
+    task automatic run_ring_size();
+        power_up();
+        wr(ring_reg(0, RING_MEM), (32'd48 << 8) | 32'd0);
+        wr(ring_reg(1, RING_MEM), (32'd60 << 8) | 32'd64);
+        rd_expect(ring_reg(0, RING_MEM), (32'd48 << 8) | 32'd0, "RING_MEM[0]", 32'h0001_FFFF);
+        rd_expect(ring_reg(1, RING_MEM), (32'd60 << 8) | 32'd64, "RING_MEM[1]", 32'h0001_FFFF);
+        antenna_passthrough(0, 4'h3, 4);
+        ring_enable(0);
+        ring_enable(1);
+        cycles(100);
+        ready_mode = 1;
+        strobe(1);
+
+        // Run until both rings have wrapped
+        cycles(6800);
+        stop_links();
+        cycles(400);
+        expect_windows(0, 8, "in a ring of 48 rows");
+        expect_windows(1, 8, "in a ring of 60 rows");
+        expect_status(0, 1, 0, 0);
+        expect_status(1, 1, 0, 0);
+        expect_frames();
+    endtask
