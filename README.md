@@ -45,8 +45,9 @@ listed in [runs/README.rst](runs/README.rst).
 ## Status
 
 Closed: the specification and interface, the reference models, the RTL of
-both levels, both testbenches (every run passes), mutants at both levels,
-coverage at both levels (in CI), constraints of both modes, the flow from
+both levels, both testbenches (every run passes but the partition's
+`test=flush`, below), mutants and coverage at the top (in CI), constraints
+of both modes, the flow from
 synthesis to GDS, the routed partition with its views (abstract and one
 Liberty a corner, each written in a session of its own), the scan shift
 simulation of the routed partition and of the top's netlist after its clock
@@ -67,13 +68,17 @@ Open:
   FIFO flush), which the partition bench run `test=rx_reset` checks, and the
   top's register file takes each partition's answer on a register select
   rather than a clock gate enable.
-- With receive resets back to back, the new flush took up to 29.9 ns in a
-  simulation of the FIFO alone with random synchronizer delay (not kept in
-  the repository), against the specification's 8 `clk_rx` and 8 `clk_core`
-  cycles (29.8 ns). Single resets took 21.5 to 24.2 ns.
-- The reference model keeps a carrier's mark position across a receive
-  reset, while the interface document loses the mark with the partial word.
-  No run reaches the case.
+- The partition bench's `test=flush` run fails in 4 of its 300 reset
+  trials. When a core reset ends just as the FIFO's `flush_request` falls,
+  `flush_core` asks for a second flush after the write side has cleared and
+  taken new samples, and the second clear discards one or two of them
+  without a count in `DROP_COUNT`, while the interface counts every sample
+  dropped after a reset until the flush has completed. Until the run
+  passes, the partition's coverage cannot be judged, and its mutant and
+  gate-level checks also need every run to pass. The flush bound itself was
+  corrected to 10 `clk_rx` plus 10 `clk_core` cycles (37.3 ns) after the
+  later reset pin rises (Specification, FIFO flush), and the run's latest
+  lost sample was taken 32.9 ns after a core reset.
 - The partition's sign-off is OPEN on 153 slew misses, the worst on the
   unbuffered `test_mode` net. Placement now frees the test inputs while it
   buffers and repairs them, which removed every `test_mode` miss at the
