@@ -235,8 +235,11 @@ module rimu_ant_fifo (
     end
 
     // Acknowledge flush_want with the read pointer at zero
+    // Hold the acknowledge while flush_core still asks. A core reset that
+    // ends between two of its requests would otherwise let the write side
+    // clear and take samples that the next request's clear then discards.
     always_ff @(posedge clk_core) begin
-        flush_want_ack <= rst_core_n && flush_active && flush_want_seen && read_gray == '0;
+        flush_want_ack <= rst_core_n && flush_active && flush_want_seen && read_gray == '0 && !flush_core;
     end
 
     // Flag a receive reset once
