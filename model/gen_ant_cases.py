@@ -42,6 +42,11 @@ OP_CHECK_SPACING = 0x15
 OP_CHECK_LOSSES = 0x16
 OP_FLUSH_BOUND = 0x17
 OP_RELIEF_TRIM = 0x18
+OP_RX_STRETCH = 0x19
+OP_FLUSH_LIMIT = 0x1A
+OP_FLUSH_TRIAL = 0x1B
+OP_FLUSH_REPORT = 0x1C
+OP_CORE_PULSE = 0x1D
 
 # Expected record types
 RECORD_OUT = 1
@@ -50,6 +55,11 @@ RECORD_LOSS = 3
 RECORD_LOSS_ANY = 4
 RECORD_TRUNCATE = 5
 RECORD_CUT = 6
+RECORD_MARK = 7
+
+# Flush bound in clk_rx and clk_core cycles (Rimu-AXC interface, Resets)
+FLUSH_LIMIT_RX = 10
+FLUSH_LIMIT_CORE = 10
 
 
 def xorshift(state):
@@ -153,8 +163,11 @@ class Scenario:
         self.op(OP_READ_ALTERNATIVE, (carrier << 48) | (address << 40))
         self.queue_core(3)
 
-    def strobe(self):
-        self.op(OP_STROBE)
+    def strobe(self, exact=False):
+        """A frame strobe; an exact one is sent with the link idle, so the model places its marks."""
+        self.op(OP_STROBE, int(exact))
+        if exact:
+            self.events.append(("strobe",))
         self.queue_core(1)
 
     def configure(self, interpolation, coefficients, carriers, drain=True):
@@ -180,6 +193,13 @@ class Scenario:
         self.events.append(("core_reset",))
         start = self.queue_core(cycles + 2)
         return start + (cycles + 1) / CORE_PER_RX
+
+    def pulse_core(self, length_ps, offset_ps):
+        """A core reset pin pulse with the link idle, then reads of ANT_STATUS."""
+        self.op(OP_CORE_PULSE, (offset_ps << 32) | length_ps)
+        self.events.append(("cut",))
+        self.events.append(("core_reset",))
+        self.rx_time += (offset_ps + length_ps) / 1000 / RX_PERIOD_NS + 30 / CORE_PER_RX
 
     def truncate(self):
         self.events.append(("truncate",))
@@ -277,6 +297,8 @@ class Scenario:
                         streams[carrier].append((RECORD_LOSS_ANY << 60) | (carrier << 58))
             elif kind == "core_reset":
                 antenna.core_reset()
+            elif kind == "strobe":
+                antenna.strobe(exact=True)
             for carrier in range(4):
                 for record in antenna.records[carrier]:
                     streams[carrier].append(self._record(carrier, record))
@@ -296,6 +318,8 @@ class Scenario:
             return (RECORD_LOSS << 60) | (carrier << 58)
         if record[0] == "slip":
             raise ValueError("the model made a slip without relief")
+        if record[0] == "mark":
+            return (RECORD_MARK << 60) | (carrier << 58) | record[1]
         _, value, source = record
         sent = self.samples[source][2]
         kind = RECORD_OUT
@@ -587,6 +611,22 @@ def build_resets():
     scenario.configure(4, coefficients, carriers)
     scenario.burst(200)
     scenario.idle(40)
+
+    # Pulse the core reset for the shortest time the interface allows
+    # The read side must keep its hold until the write side's flush reaches it,
+    # so ANT_STATUS reads a level of zero while no sample has been sent since.
+    scenario.phase("core resets of four cycles with the link idle")
+    core_ps = CORE_PERIOD_NS * 1000
+    for _ in range(12):
+        scenario.burst(scenario.random.randint(5, 27))
+        scenario.idle(20)
+        scenario.wait_core(100)
+        scenario.wait_config()
+        scenario.pulse_core(int(core_ps * scenario.random.uniform(4.02, 4.6)), scenario.random.randrange(int(core_ps)))
+        scenario.loss_any()
+        scenario.configure(4, coefficients, carriers)
+    scenario.burst(200)
+    scenario.idle(40)
     scenario.op(OP_CHECK_SLIPS, 0)
     return scenario
 
@@ -698,8 +738,85 @@ def build_marks():
         scenario.burst(scenario.random.randint(400, 480))
         scenario.strobe()
     scenario.burst(400)
+
+    # Send each strobe with the link idle, so that the model places the marks
+    scenario.phase("strobe, then a receive reset with the marks in partial words")
+    scenario.idle(40)
+    scenario.wait_core(200)
+    scenario.strobe(exact=True)
+    scenario.wait_config()
+    scenario.burst(4)
+    scenario.idle(20)
+    scenario.wait_core(100)
+    scenario.reset_rx(6)
+    scenario.idle(30)
+    scenario.burst(120)
+    scenario.phase("strobe, then a receive reset before any output")
+    scenario.idle(40)
+    scenario.wait_core(200)
+    scenario.strobe(exact=True)
+    scenario.wait_config()
+    scenario.reset_rx(6)
+    scenario.idle(30)
+    scenario.burst(120)
     scenario.idle(40)
     scenario.op(OP_CHECK_SLIPS, 0)
+
+    # Check that some marks are lost with their words and the others kept
+    marks = sum(1 for stream in scenario.run_model(0) for record in stream if record >> 60 == RECORD_MARK)
+    if not 4 <= marks < 8:
+        raise ValueError(f"the marks run keeps {marks} of its 8 exact marks")
+    return scenario
+
+
+def build_flush():
+    scenario = Scenario("flush", 22)
+    generator = scenario.random
+    core_ps = CORE_PERIOD_NS * 1000
+    rx_ps = RX_PERIOD_NS * 1000
+
+    def length(cycles_low, cycles_high, period):
+        return int(generator.uniform(cycles_low, cycles_high) * period)
+
+    scenario.phase(f"pass-through filter on carrier 0, flush bound {FLUSH_LIMIT_RX} clk_rx plus {FLUSH_LIMIT_CORE} clk_core cycles")
+    scenario.op(OP_FLUSH_LIMIT, (FLUSH_LIMIT_RX << 8) | FLUSH_LIMIT_CORE)
+
+    # Draw one or two resets a trial, at a new phase of clk_rx against clk_core
+    # Each window is (core, start, end) in ps, and a pin stays low for at least
+    # four cycles of its clock.
+    patterns = ["receive"] * 3 + ["core"] * 6 + ["receive last"] * 3 + ["core last"] * 4 + ["receive twice"] * 2 + ["core twice"] * 2
+    for _ in range(300):
+        pattern = generator.choice(patterns)
+        rx_length = length(4.02, 6, rx_ps) if generator.random() < 0.6 else length(6, 40, rx_ps)
+        core_length = length(4.02, 8, core_ps) if generator.random() < 0.3 else length(8, 130, core_ps)
+        if pattern == "receive":
+            windows = [(0, 0, rx_length)]
+        elif pattern == "core":
+            windows = [(1, 0, core_length)]
+        elif pattern in ("receive last", "core last"):
+            later = int(generator.uniform(0, 30000))
+            if pattern == "receive last":
+                windows = [(1, 0, core_length), (0, core_length + later - rx_length, core_length + later)]
+            else:
+                windows = [(0, 0, rx_length), (1, rx_length + later - core_length, rx_length + later)]
+        elif pattern == "receive twice":
+            gap = length(1, 12, rx_ps)
+            windows = [(0, 0, rx_length), (0, rx_length + gap, rx_length + gap + length(4.02, 6, rx_ps))]
+        else:
+            gap = length(1, 40, core_ps)
+            windows = [(1, 0, core_length), (1, core_length + gap, core_length + gap + length(4.02, 8, core_ps))]
+        windows.sort(key=lambda window: window[1])
+        start = windows[0][1]
+        first = windows[0]
+        value = (first[0] << 55) | ((first[2] - first[1]) // 10 << 36)
+        if len(windows) == 1:
+            value |= 2 << 53
+        else:
+            second = windows[1]
+            value |= (second[0] << 53) | ((second[2] - second[1]) // 10 << 19) | ((second[1] - start) // 10)
+        scenario.op(OP_RX_STRETCH, generator.randrange(int(rx_ps)))
+        scenario.op(OP_FLUSH_TRIAL, value, comment=pattern)
+    scenario.op(OP_FLUSH_REPORT)
     return scenario
 
 
@@ -757,7 +874,7 @@ def build_registers():
 
 def build_all(rx_parts_per_million):
     return [build_workload(), build_configs(), build_spacing(), build_relief(rx_parts_per_million), build_overflow(),
-            build_rx_reset(), build_resets(), build_core_reset(), build_changes(), build_marks(), build_registers()]
+            build_rx_reset(), build_resets(), build_core_reset(), build_changes(), build_marks(), build_registers(), build_flush()]
 
 
 def main():
