@@ -11,8 +11,11 @@ set ::clock_tree_built 1
 load_stage $build/5_1_cts.odb
 unset_case_analysis [get_ports scan_en]
 
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
+# Keep more of M2 and M3 for pin access than the partition does. The
+# top's detailed router left most of its markers on M2 to M4 where global
+# routing saw no overflow.
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.20
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $reports/5_2_congestion.rpt

@@ -23,13 +23,15 @@ export DONT_USE :=
 # two bank pairs, each two banks (16.7 um) around a 10.9 um logic channel,
 # with gaps of about 1 um between backs: 213.4 um. Four slices and an 18 um
 # register port region give a core 872 um wide. The height is the partition
-# (61.8 um), its 2 um halo and a corridor of about 65 um above it, near the
-# track budget's 70 um, so 128.5 um. The banks (84 um) stand in it with 44 um
-# above them for the scheduler and output stage. Partitions by outline
-# (30,080 um2), banks (22,470 um2) and cells grown by a tenth (5,720 um2)
-# then fill 52% of the core, whose shape CORE_ASPECT_RATIO sets.
-export CORE_UTILIZATION := 52
-export CORE_ASPECT_RATIO := 0.1477
+# (61.8 um), its 2 um halo and 77 um above it, so 141 um. The corridor needs
+# only a fifth of a layer, so the cells north of the banks set the height.
+# The banks (84 um) leave them 57 um. With 44 um (a 130 um core) they held
+# 63 to 71% of the free area over the centre slices after the clock tree,
+# and the router left 16,711 markers there. Partitions by outline
+# (30,080 um2), banks (22,470 um2) and cells grown by a tenth (6,550 um2)
+# then fill 48% of the core, whose shape CORE_ASPECT_RATIO sets.
+export CORE_UTILIZATION := 48
+export CORE_ASPECT_RATIO := 0.1600
 export CORE_MARGIN := 2.16
 export AREA_GROWTH := 1.10
 export MIN_ROUTING_LAYER := M2
@@ -42,7 +44,12 @@ export PDN_PIN_LAYER := M7
 export PDN_STRAP_PITCH := 5.4
 
 # Placement
-export PLACE_DENSITY := 0.60
+# The scheduler, merge and output stage gather over the centre slices north
+# of the banks. At 0.60 they reached 63 to 71% of the free area there after
+# the clock tree. At 0.45 in the 130 um core they still reached 57%, global
+# routing needed 14 rounds against overflow, and setup at SS fell from
+# -47 ps after the tree to -462 ps on global-route parasitics.
+export PLACE_DENSITY := 0.35
 export SETUP_MARGIN_PS := 0
 
 # Clock tree
