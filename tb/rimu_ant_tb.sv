@@ -830,8 +830,13 @@ module rimu_ant_tb;
         // still be in reset, and up to two clk_rx cycles after a core reset pin rises,
         // because the core logic enters reset at most three clk_core cycles after the pin
         // falls and its flush request crosses in at most three clk_rx cycles.
+        // Take the later of the two ends when both resets were applied. A receive
+        // reset released within a clk_rx cycle before the core reset still holds
+        // the ingress register in reset after the core reset's own allowance.
         counted = has_rx ? int'(drops_after[15:0]) : int'(16'(drops_after - drops_before));
-        early_end = release_time + (later_core ? 2.0 : 3.0) * rx_period;
+        early_end = 0.0;
+        if (has_core) early_end = trial_core_release + 2.0 * rx_period;
+        if (has_rx && trial_rx_release + 3.0 * rx_period > early_end) early_end = trial_rx_release + 3.0 * rx_period;
         early = 0;
         for (int number = 1; number <= FLUSH_SAMPLES; number++) begin
             if (!flush_seen[number] && flush_send_time[number] + 0.5 * rx_period <= early_end) early++;
