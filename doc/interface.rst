@@ -516,8 +516,8 @@ Resets
        low. Core registers keep their values.
 
 After any reset ends, samples are dropped and counted until the FIFO's flush
-has completed. A sample taken more than 10 ``clk_rx`` cycles plus 10
-``clk_core`` cycles (37.3 ns) after the later of the two reset pins rises is
+has completed. A sample taken more than 9 ``clk_rx`` cycles plus 10
+``clk_core`` cycles (34.6 ns) after the later of the two reset pins rises is
 not dropped by the flush. The specification derives this bound (Rimu-AXC
 specification, FIFO flush).
 

@@ -156,8 +156,11 @@ hold when it sees ``flush_want`` fall.
 
 A core reset ends in the same clear. The read side raises ``flush_request``,
 which the write side takes as a pending flush and answers with ``flush_ack``.
-Because ``flush_want_ack`` stays low during a core reset, the write side drops
-samples for the whole reset.
+The read side holds ``flush_want_ack`` low during a core reset and afterwards
+while ``flush_core`` is set, which lasts until it sees a request acknowledged
+after the reset. The write side therefore drops samples for the whole reset
+and clears once, after a request and acknowledge round that starts after the
+reset.
 
 The write side drops and counts every sample until its clear. While the read
 side holds, ``DROP_COUNT`` keeps its value, or reads zero after a receive
@@ -173,16 +176,11 @@ domain's logic run again at most three of its cycles after the pin rises.
 
 A core reset that ends last gives the longest flush. While the core is in
 reset the request handshake keeps cycling, because ``flush_request`` falls
-when ``flush_ack`` is seen and rises again once it falls, and
-``flush_core`` keeps it asking after the reset. Take a reset that ends just
-as ``flush_request`` falls. The read side then answers the pending
-``flush_want`` on its first cycle out of reset, and the write side clears
-and lowers ``flush_want``. Meanwhile the write side lowers ``flush_ack``, the
-read side raises ``flush_request`` again, and the write side takes it as a
-new pending flush, within 3 ``clk_core`` plus 6 ``clk_rx`` cycles of the
-core logic leaving reset.
-If the request arrives after ``flush_want`` fell but before the write side
-sees ``flush_want_ack`` fall, a second round must run:
+when ``flush_ack`` is seen and rises again once it falls. Take a reset that
+ends just as ``flush_request`` falls, so that the acknowledge which lowered
+it is spent in reset and a whole round must run before the clear. The write
+side raises ``flush_ack`` on the edge where it sees the request, because its
+flush has been pending and announced since the reset began:
 
 .. list-table:: Longest flush, counted from the core reset pin's rise
    :header-rows: 1
@@ -190,38 +188,44 @@ sees ``flush_want_ack`` fall, a second round must run:
    * - Step
      - ``clk_rx``
      - ``clk_core``
-   * - Core logic leaves reset
+   * - Core logic leaves reset, lowering ``flush_request`` on its last cycle in reset
      -
      - 3
-   * - ``flush_want_ack`` rises on the first cycle out of reset
+   * - Write side sees the request fall and lowers ``flush_ack``
+     - 3
+     -
+   * - Read side sees ``flush_ack`` fall and raises ``flush_request``
+     -
+     - 3
+   * - Write side sees the request and raises ``flush_ack``
+     - 3
+     -
+   * - Read side sees ``flush_ack`` and clears ``flush_core``
+     -
+     - 3
+   * - ``flush_want_ack`` rises a cycle later
      -
      - 1
-   * - Write side sees it, clears, and lowers ``flush_want`` a cycle later
-     - 4
-     -
-   * - Read side sees ``flush_want`` fall and lowers ``flush_want_ack``
-     -
-     - 3
-   * - Write side sees ``flush_want_ack`` low and raises ``flush_want``
-     - 3
-     -
-   * - Read side, still holding, sees ``flush_want`` and answers at once
-     -
-     - 3
-   * - Write side sees the answer and clears
+   * - Write side sees it and clears
      - 3
      -
    * - Total
-     - 10
+     - 9
      - 10
 
-The sample that reaches the FIFO on the edge after this clear is the last
-one dropped, and it was taken at ``rx_*`` one ``clk_rx`` cycle earlier, on
-the clear's own edge. The bound is thus 10 ``clk_rx`` plus 10 ``clk_core``
-cycles, 37.3 ns at the nominal clocks. At the top the sample is taken at
-``rxN_*`` one more cycle earlier, so the bound holds there too.
+The write side lowers ``flush_want`` on the edge after the clear, so the
+sample that reaches the FIFO on that edge is the last one dropped. It was
+taken at ``rx_*`` one ``clk_rx`` cycle earlier, on the clear's own edge. The
+bound is thus 9 ``clk_rx`` plus 10 ``clk_core`` cycles, 34.6 ns at the
+nominal clocks. At the top the sample is taken at ``rxN_*`` one more cycle
+earlier, so the bound holds there too. A reset so short that its first
+request is still crossing when the core logic leaves reset runs one round
+only. The write side then needs one ``clk_rx`` cycle more to raise
+``flush_ack``, because it must first make the flush pending and raise
+``flush_want``, and the clear comes within 7 ``clk_rx`` plus 4 ``clk_core``
+cycles of the pin's rise.
 
-A receive reset that ends last is shorter. The worst case starts just after
+A receive reset on its own is shorter. The worst case starts just after
 ``flush_want`` fell, while ``flush_want_ack`` is still high. The read side
 sees the fall (3 ``clk_core``), the write side sees ``flush_want_ack`` low
 and raises ``flush_want`` again (3 ``clk_rx``), the read side takes its hold
@@ -230,6 +234,17 @@ it sees the answer (3 ``clk_rx``). Because the pin must stay low for four
 cycles, this starts more than one ``clk_rx`` cycle before the pin rises, so
 the last dropped sample is taken within 5 ``clk_rx`` plus 7 ``clk_core``
 cycles (20.7 ns) of the release.
+
+When both resets are applied, the receive reset holds ``flush_ack`` low
+until its logic leaves reset. A request that waits at the write side is
+acknowledged on the first cycle after that, at most 4 ``clk_rx`` cycles
+after the receive pin rises, and the clear follows within 7 ``clk_rx`` plus
+4 ``clk_core`` cycles of that rise. If the read side still saw an
+acknowledge from before the receive reset, it raises the request again once
+the fall has crossed, and the clear comes within 6 ``clk_rx`` plus 7
+``clk_core`` cycles of the receive pin's rise. A core reset that ends last
+runs its round as in the table. Every case therefore ends within 9
+``clk_rx`` plus 10 ``clk_core`` cycles of the later pin's rise.
 
 Relief
 ~~~~~~

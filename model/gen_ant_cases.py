@@ -58,7 +58,7 @@ RECORD_CUT = 6
 RECORD_MARK = 7
 
 # Flush bound in clk_rx and clk_core cycles (Rimu-AXC interface, Resets)
-FLUSH_LIMIT_RX = 10
+FLUSH_LIMIT_RX = 9
 FLUSH_LIMIT_CORE = 10
 
 
