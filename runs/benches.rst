@@ -14,12 +14,11 @@ CI.
      - Mutants caught (all, control)
      - Coverage (lines, branches)
    * - partition
-     - 11 of 12 pass (``test=flush`` fails, below)
+     - 12 of 12 pass
      - ``bench_samples_per_kcycle`` = 500
-     - 27 of 30, 19 of 20 (with the FIFO flush handshake, before
+     - 27 of 30, 20 of 20 (with the held flush acknowledge and
        ``test=flush``)
-     - not judged while ``test=flush`` fails; 100%, 100% (440 lines, 176
-       branches) over the other eleven runs
+     - 100%, 100% (440 lines, 176 branches)
    * - top
      - 12 of 12 pass
      - ``bench_words_per_kcycle`` = 1000
@@ -50,8 +49,8 @@ FIFO flush
 ----------
 
 The partition's ``test=flush`` run measures the FIFO flush against the bound
-of the interface document (Rimu-AXC interface, Resets), 10 ``clk_rx`` plus
-10 ``clk_core`` cycles (37.3 ns) from the later reset pin's rise to the last
+of the interface document (Rimu-AXC interface, Resets), 9 ``clk_rx`` plus
+10 ``clk_core`` cycles (34.6 ns) from the later reset pin's rise to the last
 sample that the flush drops. Carrier 0 passes its samples through three
 samples late, and the samples are numbered, so the words show which samples
 were lost. Each of 300 trials applies a receive reset, a core reset, both in
@@ -60,67 +59,105 @@ back, with pins low for 4.02 cycles or more, after one ``clk_rx`` half
 period has been stretched by up to one period. Numbered samples follow the
 later release on every ``clk_rx`` cycle.
 
-.. list-table:: ``test=flush``, 300 trials
+Every lost sample must be counted in ``DROP_COUNT``, except those taken
+before the write side can know of a reset: up to two ``clk_rx`` cycles after
+a core reset pin rises, and up to three after a receive reset pin rises,
+while the ingress register may still be in reset. When a trial applies both
+resets, the run allows up to the later of the two.
+
+The run first failed in 4 trials on the FIFO of commit ddee007. In trial
+273 a core reset ended while ``flush_request`` was low and ``flush_ack`` was
+still seen high, so ``flush_core`` asked again. The write side cleared on the
+first round, wrote samples 1 to 4, and discarded them without a count at
+the clear of the second. Commit 9658859 holds ``flush_want_ack`` low while
+``flush_core`` is set, so a core reset ends in one clear, after a round that
+starts after the reset. Trial 273 then passed, and trials 20, 66 and 190
+still failed::
+
+    trial 20: 1 of the samples taken after the core reset had ended were lost without a count in DROP_COUNT (7 lost, 5 counted)
+    trial 66: 1 of the samples taken after the core reset had ended were lost without a count in DROP_COUNT (7 lost, 5 counted)
+    trial 190: 1 of the samples taken after the core reset had ended were lost without a count in DROP_COUNT (8 lost, 5 counted)
+
+Each of the three applies both resets, with the receive reset pin released
+0.70 to 1.15 ns before the core reset pin. A print of the lost samples (not
+kept) showed the cause. In trial 20 the receive pin rose at 5107.242 ns and
+the core pin at 5108.392 ns, and sample 2 was taken at 5115.043 ns, on the
+third ``clk_rx`` edge after the receive pin rose, where the ingress register
+is still in reset. That is past the core reset's allowance (5113.817 ns) but
+within the receive reset's own (5115.380 ns). The run applied only the later
+reset's allowance. It now applies the later of the two, and the RTL was not
+changed for these trials.
+
+The flush bound was derived again for the held acknowledge (Rimu-AXC
+specification, FIFO flush). Without the second flush round of the former
+derivation it is 9 ``clk_rx`` plus 10 ``clk_core`` cycles, down from 10 plus
+10, and the run's bound follows it.
+
+.. list-table:: ``test=flush``, 300 trials (117 with the receive reset last, 183 with the core reset last)
    :header-rows: 1
 
-   * - Later reset
-     - Trials
-     - Latest lost sample, after the pin rose
+   * - FIFO and run
+     - Failing trials
+     - Latest lost sample, receive reset last
+     - Latest lost sample, core reset last
      - Bound
-   * - receive
-     - 117
+   * - ddee007, later reset's allowance (earlier record)
+     - 20, 66, 190, 273
      - 15.434 ns (trial 87)
-     - 37.299 ns
-   * - core
-     - 183
      - 32.927 ns (trial 245)
      - 37.299 ns
+   * - 9658859, later reset's allowance
+     - 20, 66, 190
+     - 21.668 ns (trial 250)
+     - 29.831 ns (trial 80)
+     - 37.299 ns
+   * - 9658859, each reset's allowance and the new bound
+     - none
+     - 21.668 ns (trial 250)
+     - 29.831 ns (trial 80)
+     - 34.587 ns
+
+The latest loss with the receive reset last grew. In trial 250 the receive
+pin rose 18.9 ns after the core pin, and the last lost sample was taken
+21.668 ns after the receive pin, against 13.530 ns on the FIFO of commit
+ddee007 (both printed in copies of the tree). This fits a receive reset that
+holds ``flush_ack`` low while the core reset's round waits for it, which the
+specification bounds at 7 ``clk_rx`` plus 4 ``clk_core`` cycles (23.1 ns)
+after the receive pin's rise. The signals were not traced.
 
 Zero-delay simulation gives a crossing two or three cycles but never a first
 flop that resolves late, so the run stays below the bound, which counts
-three cycles for every crossing (Rimu-AXC specification, FIFO flush). A
-simulation of the partition alone (not kept) whose synchronizers resolve
-late when their input changed within 50 ps of an edge reached 36.3 ns at
-``rx_*`` in 100,000 trials of one or two resets. The run's checks were
-tried on bad inputs:
+three cycles for every crossing. A simulation of the FIFO with its ingress
+register and reset synchronizers (not kept), whose synchronizers resolve
+late when their input changed within 50 ps of an edge, reached 32.96 ns at
+``rx_*`` in three runs of 40,000 to 100,000 trials of one or two resets.
+With the FIFO of commit ddee007 it reached 36.35 ns in 100,000 trials, past
+the new bound. The run's checks were tried on bad inputs in copies of the
+tree (not kept):
 
 .. list-table::
    :header-rows: 1
 
    * - Input
      - Result
-   * - the former bound, 8 ``clk_rx`` plus 8 ``clk_core`` cycles (29.8 ns)
-     - fails from trial 23 (30.289 ns)
-   * - one flop more on ``flush_want_ack`` at the write side
-     - fails at 40.682 ns (trial 80)
-   * - a bound one ``clk_core`` cycle lower (36.3 ns)
-     - passes, since zero-delay simulation stays at 32.9 ns
-   * - a FIFO that never clears, one that skips a write, one that counts
-       each drop twice, one whose receive reset flag is held low
-     - fails on no sample coming through, a sample lost after another,
-       DROP_COUNT above the samples lost, and missing loss beats
-   * - a stimulus that enables carrier 1 and sends a strobe
-     - fails on data beats of carrier 1 and a mark
+   * - the FIFO of commit ddee007
+     - fails trial 273 only (2 of 9 lost samples uncounted)
+   * - one flop more on ``flush_request`` and on ``flush_want_ack`` at the
+       write side
+     - fails from trial 9 (35.413 ns) and stops at 10 errors, one of them
+       an uncounted loss in trial 31
+   * - one flop more on ``flush_want_ack`` at the write side alone
+     - passes, at 32.544 ns
+   * - a bound one ``clk_rx`` cycle lower (31.874 ns), and the first
+       bound of 8 ``clk_rx`` plus 8 ``clk_core`` cycles (29.839 ns)
+     - both pass, since zero-delay simulation stays at 29.831 ns
 
-The run fails on the RTL in 4 of its trials::
-
-    trial 20: 1 of the samples taken after the core reset had ended were lost without a count in DROP_COUNT (4 lost, 2 counted)
-    trial 66: 1 of the samples taken after the core reset had ended were lost without a count in DROP_COUNT (4 lost, 2 counted)
-    trial 190: 1 of the samples taken after the core reset had ended were lost without a count in DROP_COUNT (5 lost, 2 counted)
-    trial 273: 2 of the samples taken after the core reset had ended were lost without a count in DROP_COUNT (9 lost, 5 counted)
-
-A sample taken in the two ``clk_rx`` cycles after a core reset pin rises may
-be lost without a count, because the write side learns of the reset only
-when the flush request has crossed. These samples were taken later. The
-trace of trial 273 shows the cause: the core reset ends while
-``flush_request`` is low and ``flush_ack`` is still seen high, so
-``flush_core`` asks again. The write side clears on the first round and
-writes samples 1 to 4, takes the new request and drops samples 5 to 9, and
-its second clear discards samples 1 to 4 without counting them. The
-interface counts every sample dropped after a reset until the flush has
-completed, so ``DROP_COUNT`` reads one or two low. The run stays in and
-fails. While it fails, the partition's coverage cannot be judged, because
-the coverage check needs every run to pass.
+When the run was added it was also tried with a FIFO that never clears, one
+that skips a write, one that counts each drop twice and one whose receive
+reset flag is held low, which failed on no sample coming through, a sample
+lost after another, ``DROP_COUNT`` above the samples lost and missing loss
+beats, and with a stimulus that enables carrier 1 and sends a strobe, which
+failed on data beats of carrier 1 and a mark. These were not tried again.
 
 The ``marks`` run now ends with two strobes sent with the link idle, whose
 marks the bench compares with the model's: one whose marks sit in partial

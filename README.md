@@ -45,8 +45,8 @@ listed in [runs/README.rst](runs/README.rst).
 ## Status
 
 Closed: the specification and interface, the reference models, the RTL of
-both levels, both testbenches (every run passes but the partition's
-`test=flush`, below), mutants and coverage at the top (in CI), constraints
+both levels, both testbenches (every run passes), mutants and coverage at
+the top (in CI) and at the partition, constraints
 of both modes, the flow from
 synthesis to GDS, the routed partition with its views (abstract and one
 Liberty a corner, each written in a session of its own), the scan shift
@@ -65,20 +65,17 @@ Open:
   timing yet.
 - Both levels must be laid out again with the current RTL: the partition's
   FIFO now clears its write pointer through a handshake (Specification,
-  FIFO flush), which the partition bench run `test=rx_reset` checks, and the
-  top's register file takes each partition's answer on a register select
-  rather than a clock gate enable.
-- The partition bench's `test=flush` run fails in 4 of its 300 reset
-  trials. When a core reset ends just as the FIFO's `flush_request` falls,
-  `flush_core` asks for a second flush after the write side has cleared and
-  taken new samples, and the second clear discards one or two of them
-  without a count in `DROP_COUNT`, while the interface counts every sample
-  dropped after a reset until the flush has completed. Until the run
-  passes, the partition's coverage cannot be judged, and its mutant and
-  gate-level checks also need every run to pass. The flush bound itself was
-  corrected to 10 `clk_rx` plus 10 `clk_core` cycles (37.3 ns) after the
-  later reset pin rises (Specification, FIFO flush), and the run's latest
-  lost sample was taken 32.9 ns after a core reset.
+  FIFO flush), which the partition bench runs `test=rx_reset` and
+  `test=flush` check, and the top's register file takes each partition's
+  answer on a register select rather than a clock gate enable.
+- The partition's gate-level simulation of the current RTL, whose FIFO
+  holds `flush_want_ack` while `flush_core` is set so that a core reset ends
+  in one clear, waits for the new layout. Its bench passes every run,
+  including all 300 reset trials of `test=flush`, whose latest lost sample
+  was taken 29.8 ns after a core reset pin rose against the bound of 9
+  `clk_rx` plus 10 `clk_core` cycles (34.6 ns, Specification, FIFO flush).
+  Coverage reaches 100% of lines and branches, and the mutants check
+  catches 27 of 30 and 20 of 20 (testbench record).
 - The partition's sign-off is OPEN on 153 slew misses, the worst on the
   unbuffered `test_mode` net. Placement now frees the test inputs while it
   buffers and repairs them, which removed every `test_mode` miss at the
