@@ -9,14 +9,16 @@ level (`rimu_axc`: 16 `fakeram_256x128` banks, ring writers, read scheduler,
 register port) with one hardened partition (`rimu_ant`: one antenna's
 ingress, FIFO, resampler and packer) placed four times.
 
-![Placed top level: partitions (green) flush south, banks (grey) beside them, scheduler and output stage north of the centre](runs/images/rimu_axc_4_place.png)
+![Top level after its clock tree in the 141 um core: partitions (green) flush south, banks (grey) beside them, scheduler, merge and output stage north of the centre](runs/images/rimu_axc_5_1_cts.png)
 
-The design is **not signed off**. The partition is routed, streamed and
-through a whole sign-off run, which is OPEN on slew misses alone (see
-signoff/pending). The top has its clock tree and a global route, and its
-detailed route does not converge yet. The RTL has changed since both
-layouts (a FIFO flush handshake in the partition and the register file's
-answer register at the top), so both levels must be laid out again.
+The design is **not signed off**. The partition is laid out from the current
+RTL, routed clean, streamed and through a whole sign-off run, which FAILS on
+a hold miss of 3.8 ps at FF on six scan shift paths and stays OPEN on 122
+slew misses, both listed in signoff/pending. The top has a new floorplan
+(141 um high, placement density 0.35) whose first router pass leaves
+17,586 markers. It has no finished route and no whole sign-off run, and it
+must be floorplanned again on the new partition views, which are 0.49 um
+wider.
 
 ## Targets
 
@@ -25,70 +27,59 @@ listed in [runs/README.rst](runs/README.rst).
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, placed, ideal clocks | 1017.25 ps period, 5% OCV | +240.9 ps | -83.9 ps (partition views with their clock latency) | partition placement; top clock tree |
-| Setup, sign-off, every mode and corner | no negative slack | +108.6 ps (routed) | not routed; -155.5 ps at SS after the tree, -253.9 ps at global route | partition routing and sign-off; top clock tree; top routing |
-| Hold, sign-off, every mode and corner | no negative slack | +1.3 ps (routed) | not routed; +5.8 ps at SS and -29.7 ps at FF after the tree | partition routing and sign-off; top clock tree |
+| Setup at SS, placed, ideal clocks | 1017.25 ps period, 5% OCV | +239.2 ps | -40.7 ps (141 um trial) | partition routing and sign-off (placement stage); top floorplan |
+| Setup, sign-off, every mode and corner | no negative slack | +132.1 ps (sign-off) | not routed; -50.4 ps at SS after the tree, -210.6 ps on global-route parasitics (141 um trial) | partition routing and sign-off; top floorplan |
+| Hold, sign-off, every mode and corner | no negative slack | -3.8 ps at FF on 6 scan shift endpoints (sign-off, miss) | not routed; -16.6 ps at SS and -39.7 ps at FF after the tree (141 um trial) | partition routing and sign-off; top floorplan |
 | Partition throughput | at least 500 samples per 1,000 cycles | 500 | | partition bench `test=workload` |
 | Output throughput | at least 1,000 words per 1,000 cycles | | 1000 | top bench `test=workload` |
-| Cells after synthesis | planned 26,000 and 16,000; sign-off bar 78,000 and 48,000 | 27,813 (FIFO flush handshake) | 33,841 (answer register) | testbench record (FIFO); top RTL record (answer register) |
-| Utilization | 58% and 52% | 58.0% at the floorplan, 64.6% routed (miss) | 52.2% placed, 53.7% after the tree | partition routing and sign-off (`make floorplan-targets`); top placement and clock tree (`make targets`) |
-| Plain channels | at most 12 um | none | widest 1.86 um | `make floorplan-targets` on the placed top |
-| Outline | about 2:1 and about 6:1 | 123.1 x 62.6 um | 885.7 x 134.7 um (6.6:1) | partition routing and sign-off; top placement |
-| SLVT share | at most 35% of cells | 5.0% routed | 7.6% after the tree | partition routing and sign-off; top clock tree (`make targets`) |
-| clk_core insertion delay | 350 ps in the partition, 595 ps to any sink | 222.6 ps at SS, 130.9 ps at FF (routed) | 635.2 ps at SS at a writer register (miss), 456.5 ps at FF, with the partition's measured 223 ps inside its pins | partition routing and sign-off (`make clocks`); top clock tree (`make clocks PARTITION_INSERTION_PS=223`) |
-| Skew | 100 ps outside scheduled offsets | 127.9 ps at SS (miss), 76.1 ps at FF, counting clock gates | 245.1 ps at SS, 154.2 ps at FF (miss), counting clock gates | partition routing and sign-off; top clock tree (`make clocks`) |
+| Cells after synthesis | planned 26,000 and 16,000; sign-off bar 78,000 and 48,000 | 27,900 (held flush acknowledge) | 33,841 (answer register) | partition routing and sign-off; top RTL record (answer register) |
+| Utilization | 58% and 52% | 64.6% routed (miss) | 49.8% after the tree (141 um trial) | partition routing and sign-off (`make floorplan-targets`); top floorplan |
+| Plain channels | at most 12 um | none | widest 1.86 um | partition routing and sign-off; top floorplan |
+| Outline | about 2:1 and about 6:1 | 123.6 x 62.6 um | 887.7 x 145.5 um (6.1:1, 141 um trial) | partition routing and sign-off; top floorplan |
+| SLVT share | at most 35% of cells | 5.8% routed | 6.7% after the tree (141 um trial) | partition routing and sign-off; top floorplan (`make targets`) |
+| clk_core insertion delay | 350 ps in the partition, 595 ps to any sink | 241.6 ps at SS, 139.2 ps at FF (routed) | 721.2 ps at SS at a register file register (miss), 477.2 ps at FF, with the partition's 223 ps inside its pins (141 um trial) | partition routing and sign-off (`make clocks`); top floorplan (`make clocks PARTITION_INSERTION_PS=223`) |
+| Skew | 100 ps outside scheduled offsets | 146.0 ps at SS (miss), 84.3 ps at FF, counting clock gates (routed) | 264.7 ps at SS, 162.6 ps at FF (miss), counting clock gates (141 um trial) | partition routing and sign-off; top floorplan (`make clocks`) |
 | Offsets | at most 150 ps, within 20 ps of schedule | none scheduled | none scheduled; the levels meet within 9.4 ps at SS and 21.3 ps at FF | clock schedule |
-| Hold buffers | under 8% and 10% of cell area | 4.99% (3,221 buffers) routed | 10.52% (12,151 buffers) after the tree (miss) | partition routing and sign-off; top clock tree (`make targets`) |
-| IR drop | 1.5% per level | passes sign-off's ir check | not run | partition routing and sign-off |
+| Hold buffers | under 8% and 10% of cell area | 5.05% (3,269 buffers) routed | 11.43% (13,384 buffers) after the tree (miss, 141 um trial) | partition routing and sign-off; top floorplan (`make targets`) |
+| IR drop | 1.5% per level | passes sign-off's ir check (routed) | not run | partition routing and sign-off |
 | Grant to beat | exactly 5 cycles | | assertion passes in every top bench run | top bench |
 
 ## Status
 
 Closed: the specification and interface, the reference models, the RTL of
-both levels, both testbenches (every run passes), mutants and coverage at
-the top (in CI) and at the partition, constraints
-of both modes, the flow from
-synthesis to GDS, the routed partition with its views (abstract and one
-Liberty a corner, each written in a session of its own), the scan shift
-simulation of the routed partition and of the top's netlist after its clock
-tree with the partition in every copy, and the top's clock trunk and tree
-(see doc/clock_schedule.rst).
+the partition, both testbenches (every run passes), mutants and coverage at
+both levels (in CI), constraints of both modes, the flow from synthesis to
+GDS, the partition's layout of the current RTL with its views (abstract and
+one Liberty a corner, each written in a session of its own) and its whole
+sign-off run, the scan shift simulation of the partition and of the top's
+netlist after its clock tree, and the top's clock trunk and tree (see
+doc/clock_schedule.rst).
 
 Open:
 
-- The top's detailed route. The router's first pass takes 54 to 94 minutes
-  and leaves 21,175 violations, and its second pass went at a tenth an hour
-  (top routing record). Four fifths of the markers lie in the band north of
-  the banks over the centre two slices, where the scheduler, merge and
-  output stage are placed, so that band needs more room or a lower density
-  first. The top has no finished route, no whole sign-off run and no flat
-  timing yet.
-- Both levels must be laid out again with the current RTL: the partition's
-  FIFO now clears its write pointer through a handshake (Specification,
-  FIFO flush), which the partition bench runs `test=rx_reset` and
-  `test=flush` check, and the top's register file takes each partition's
-  answer on a register select rather than a clock gate enable.
-- The partition's gate-level simulation of the current RTL, whose FIFO
-  holds `flush_want_ack` while `flush_core` is set so that a core reset ends
-  in one clear, waits for the new layout. Its bench passes every run,
-  including all 300 reset trials of `test=flush`, whose latest lost sample
-  was taken 29.8 ns after a core reset pin rose against the bound of 9
-  `clk_rx` plus 10 `clk_core` cycles (34.6 ns, Specification, FIFO flush).
-  Coverage reaches 100% of lines and branches, and the mutants check
-  catches 27 of 30 and 20 of 20 (testbench record).
-- The partition's sign-off is OPEN on 153 slew misses, the worst on the
-  unbuffered `test_mode` net. Placement now frees the test inputs while it
-  buffers and repairs them, which removed every `test_mode` miss at the
-  placement of the current RTL. The routed partition predates that.
-- The partition's skew is 127.9 ps at SS counting its clock gates (limit
+- The top's detailed route. In the 141 um core at a placement density of
+  0.35 the router's first pass took 88 minutes and left 17,586 markers
+  (21,175 in the 130 um core at 0.60), and its second pass had reached 30%
+  of the die with 12,223 when it was stopped (top floorplan record). No
+  routed database of this floorplan exists, and the top has no whole
+  sign-off run, no flat timing on a final netlist, no IR drop figure and no
+  scan shift simulation of a final netlist.
+- The top must be floorplanned again on the partition's new views, whose
+  outline is 0.49 um wider than those its trials used.
+- The partition's sign-off FAILS on hold (-3.8 ps at FF on six scan shift
+  paths into the history registers) and is OPEN on 122 slew misses at SS
+  (worst 282 ps on flop outputs with 15 loads in the systolic delay lines,
+  and 274 ps on clock gates' `SE` pins). Both need a repair on the routed
+  database and stand in signoff/pending.
+- The partition's skew is 146.0 ps at SS counting its clock gates (limit
   100 ps), and its routed utilization is 64.6% (target 58%).
-- The top's clock: setup at SS after the tree is -155.5 ps (the register
-  file's answer gate, which the RTL change removes), the insertion delay
-  635.2 ps at SS (limit 595 ps), skew 245.1 ps at SS counting the clock
-  gates' own pins, and hold buffers 10.52% of cell area (limit 10%).
-- The writers' clock gate enables (`u_pointer_gate`, `u_arrived_gate`) come
-  straight from the partitions' `pk_*` outputs and have not been timed on
-  their own.
+- The top's clock after the tree: insertion delay 721.2 ps at SS (limit
+  595 ps), skew 264.7 ps at SS and 162.6 ps at FF counting the clock gates'
+  own pins, and hold buffers 11.43% of cell area (limit 10%).
+- The top's setup after the tree is -50.4 ps at SS, on a scan shift path
+  into a writer register, and up to -13.7 ps on the scheduler's ring clock
+  gate enables. Those enables and the writers' clock gate enables from the
+  partitions' `pk_*` outputs are the remaining RTL candidates.
 - The top is about twice its planned cell count (33,841 against 16,000).
   The mutants that survive are listed in the testbench record in runs/.
 
