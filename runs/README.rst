@@ -143,3 +143,30 @@ the clock tree. Area is standard-cell area without taps.
      - 0
      - 21,175 after one pass
      - 8,424
+   * - `Partition layout of the current RTL and second sign-off <route_rimu_ant.rst>`_
+     - 2303696
+     - routed, GDS, views, whole sign-off (FAIL on hold, OPEN on slew)
+     - +132.1 (sign-off)
+     - 0
+     - -3.8 (sign-off)
+     - 0
+     - 0
+     - 4,720
+   * - `Top floorplan, 130 um core at 0.45 <floorplan_rimu_axc.rst>`_
+     - bfaabca
+     - global route; first router pass stopped
+     - -462.3 (global route)
+     - -153,225
+     - -126.6 (global route)
+     - 0
+     -
+     -
+   * - `Top floorplan, 141 um core at 0.35 <floorplan_rimu_axc.rst>`_
+     - bfaabca
+     - global route; first router pass
+     - -210.6 (global route)
+     - -13,390
+     - -62.1 (global route)
+     - 0
+     - 17,586 after one pass
+     - 8,535 after the tree
