@@ -24,8 +24,9 @@ The last column names the test or run that covers it.
      - ``fft_ready`` drives the output register's load enable directly, as
        the one exception to registered inputs. A registered copy returns
        credits.
-     - top bench run ``test=stalls``; the ``fft_ready`` path in the top's
-       timing reports (pending)
+     - top bench run ``test=stalls``; the paths from ``fft_ready`` in the
+       flat timing report (``make flat``), which read +8.4 ps at SS on an
+       unfinished route of the previous floorplan (pending a final route)
    * - R2
      - A 128-sample symbol with prefixes 9 and 73 puts window starts inside
        words. Whole-word reads then send prefix samples and drop the last
