@@ -103,14 +103,20 @@ module rimu_axc_ring (
     assign kill = ~ring_enable | loss | overrun_hit;
     assign mark_taken = mark & ~kill;
     assign anchor = mark_taken & (state == STATE_OFF);
-    assign disturb = kill | mark_taken | slip;
+    assign disturb = kill | mark | slip;
 
-    // Apply planner results only to an undisturbed ring
+    // Apply planner results only to an undisturbed ring. An overrun needs
+    // STATE_READ, so the start leaves out the overrun compare. The clock
+    // gates of the start's registers open on start_try alone and
+    // start_done selects at the register inputs, because the partition
+    // events come from the ring writers across the strip.
+    logic start_try;
     logic start_done;
     logic window_done;
     logic new_frame;
 
-    assign start_done = plan_writeback & plan_clean & (state == STATE_START) & ~disturb;
+    assign start_try = plan_writeback & plan_clean & (state == STATE_START);
+    assign start_done = start_try & ring_enable & ~loss & ~mark & ~slip;
     assign window_done = grant & (remaining == 11'd1);
     assign new_frame = start_done & plan_new_frame;
 
@@ -171,11 +177,13 @@ module rimu_axc_ring (
     assign ready = granted_last ? ready_after : ready_now;
     assign read_bank = read_word[1:0];
 
-    // Advance the read pointer
+    // Advance the read pointer. The gate opens for every ready ring, and the
+    // grant selects at the register inputs, because the grant comes from
+    // the round-robin pick too late for a clock gate enable.
     logic pointer_load;
     logic pointer_clock;
 
-    assign pointer_load = grant | start_done;
+    assign pointer_load = ready | start_try;
 
     rimu_clkgate u_pointer_gate (
         .clk       (clk_core),
@@ -190,7 +198,7 @@ module rimu_axc_ring (
             remaining <= plan_count;
             read_fill <= (plan_offset != 2'd0);
             read_sos <= 1'b1;
-        end else begin
+        end else if (grant) begin
             read_word <= read_word + 14'd1;
             remaining <= remaining - 11'd1;
             read_fill <= 1'b0;
@@ -203,20 +211,22 @@ module rimu_axc_ring (
 
     rimu_clkgate u_window_gate (
         .clk       (clk_core),
-        .enable    (start_done),
+        .enable    (start_try),
         .test_mode (test_mode),
         .gated_clk (window_clock)
     );
 
     always_ff @(posedge window_clock) begin
-        read_offset <= plan_offset;
+        if (start_done) begin
+            read_offset <= plan_offset;
+        end
     end
 
     // Advance the read row
     logic row_load;
     logic row_clock;
 
-    assign row_load = (grant & (read_word[1:0] == 2'd3)) | start_done;
+    assign row_load = (ready & (read_word[1:0] == 2'd3)) | start_try;
 
     rimu_clkgate u_row_gate (
         .clk       (clk_core),
@@ -228,10 +238,12 @@ module rimu_axc_ring (
     always_ff @(posedge row_clock) begin
         if (start_done) begin
             read_row <= plan_row;
-        end else if (read_row == ring_last_row) begin
-            read_row <= 8'd0;
-        end else begin
-            read_row <= read_row + 8'd1;
+        end else if (grant) begin
+            if (read_row == ring_last_row) begin
+                read_row <= 8'd0;
+            end else begin
+                read_row <= read_row + 8'd1;
+            end
         end
     end
 
@@ -260,7 +272,7 @@ module rimu_axc_ring (
     logic symbol_load;
     logic symbol_clock;
 
-    assign symbol_load = start_done;
+    assign symbol_load = start_try;
 
     rimu_clkgate u_symbol_gate (
         .clk       (clk_core),
@@ -270,15 +282,19 @@ module rimu_axc_ring (
     );
 
     always_ff @(posedge symbol_clock) begin
-        symbol_start <= plan_symbol_start;
-        symbol_index <= plan_symbol_index;
+        if (start_done) begin
+            symbol_start <= plan_symbol_start;
+            symbol_index <= plan_symbol_index;
+        end
     end
 
     // Count slips of the current frame; the scheduler supplies the sums
+    logic drift_step;
     logic drift_load;
     logic drift_clock;
 
-    assign drift_load = slip | new_frame | ~core_reset_n;
+    assign drift_step = slip | ~core_reset_n;
+    assign drift_load = drift_step | (start_try & plan_new_frame);
 
     rimu_clkgate u_drift_gate (
         .clk       (clk_core),
@@ -290,17 +306,21 @@ module rimu_axc_ring (
     always_ff @(posedge drift_clock) begin
         if (new_frame) begin
             drift <= plan_drift;
-        end else begin
+        end else if (drift_step) begin
             drift <= drift_next;
         end
     end
 
-    // Keep the latest mark with the slip count at that mark
+    // Keep the latest mark with the slip count at that mark. The gate opens
+    // on every mark beat. A mark that the ring does not take (disabled, lost
+    // or overrun in the same cycle) is stored too, but the kill clears
+    // frame_pending and frame_fresh, so the planner never uses it, and the
+    // next mark taken overwrites it.
     logic mark_clock;
 
     rimu_clkgate u_mark_gate (
         .clk       (clk_core),
-        .enable    (mark_taken),
+        .enable    (mark),
         .test_mode (test_mode),
         .gated_clk (mark_clock)
     );
@@ -344,11 +364,13 @@ module rimu_axc_ring (
         loss_count <= loss_next;
     end
 
-    // Count overruns
+    // Count overruns. The gate opens while the ring reads and the overrun
+    // compare selects at the register inputs, because the compare is too
+    // deep for a clock gate enable.
     logic overrun_load;
     logic overrun_clock;
 
-    assign overrun_load = overrun_hit | ~core_reset_n;
+    assign overrun_load = (state == STATE_READ) | ~core_reset_n;
 
     rimu_clkgate u_overrun_gate (
         .clk       (clk_core),
@@ -360,7 +382,7 @@ module rimu_axc_ring (
     always_ff @(posedge overrun_clock) begin
         if (!core_reset_n) begin
             overrun_count <= 8'd0;
-        end else begin
+        end else if (overrun_hit) begin
             overrun_count <= overrun_count + 8'd1;
         end
     end
@@ -369,7 +391,7 @@ module rimu_axc_ring (
     logic window_count_load;
     logic window_count_clock;
 
-    assign window_count_load = start_done | ~core_reset_n;
+    assign window_count_load = start_try | ~core_reset_n;
 
     rimu_clkgate u_window_count_gate (
         .clk       (clk_core),
@@ -379,7 +401,9 @@ module rimu_axc_ring (
     );
 
     always_ff @(posedge window_count_clock) begin
-        window_count <= plan_windows;
+        if (start_done | ~core_reset_n) begin
+            window_count <= plan_windows;
+        end
     end
 
 endmodule
