@@ -28,12 +28,9 @@ module rimu_axc_arbiter (
 
     assign pick = (|request_above) ? pick_above : pick_any;
 
-    // Mark the positions above the pick for the next round
-    always_comb begin
-        above_pick = '0;
-        for (int r = 1; r < 16; r++) begin
-            above_pick[r] = above_pick[r-1] | pick[r-1];
-        end
-    end
+    // Mark the positions above the pick for the next round. Position r lies
+    // above the pick exactly when a request lies below r, so the seen masks
+    // give the answer without a second chain after the pick.
+    assign above_pick = (|request_above) ? seen_above : seen_any;
 
 endmodule

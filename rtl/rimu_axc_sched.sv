@@ -232,33 +232,53 @@ module rimu_axc_sched (
 
     assign eligible = ready & (fill | {16{credit_ok}});
 
+    // Pick with and without a credit, and let the credit choose after the
+    // pick, so that the credit register's wires to all sixteen rings are
+    // not in front of the round robin
+    logic [15:0] credit_pick;
+    logic [15:0] credit_above;
+    logic [15:0] fill_pick;
+    logic [15:0] fill_above;
+
     rimu_axc_arbiter u_arbiter (
-        .request    (eligible),
+        .request    (ready),
         .above_last (above_last),
-        .pick       (pick),
-        .above_pick (above_pick)
+        .pick       (credit_pick),
+        .above_pick (credit_above)
     );
 
-    assign took_credit = |(pick & ~fill);
+    rimu_axc_arbiter u_fill_arbiter (
+        .request    (ready & fill),
+        .above_last (above_last),
+        .pick       (fill_pick),
+        .above_pick (fill_above)
+    );
+
+    assign pick = credit_ok ? credit_pick : fill_pick;
+    assign above_pick = credit_ok ? credit_above : fill_above;
+    assign took_credit = credit_ok & (|(credit_pick & ~fill));
     assign grant_nonfill = took_credit;
 
-    // Count free places in the output stage
+    // Count free places in the output stage. The count register leaves out
+    // the credit taken on the last edge, which is subtracted a cycle later,
+    // so that the pick reaches only the credit flag.
     localparam logic [3:0] OUTPUT_WORDS = 4'd8;
 
-    logic [3:0] credits;
+    logic [3:0] credits_open;
+    logic       took_last;
     logic [3:0] credits_kept;
-    logic [3:0] credits_next;
 
-    assign credits_kept = credits + {3'd0, transfer};
-    assign credits_next = credits_kept - {3'd0, took_credit};
+    assign credits_kept = credits_open - {3'd0, took_last} + {3'd0, transfer};
 
     always_ff @(posedge clk_core) begin
         if (!core_reset_n) begin
-            credits <= OUTPUT_WORDS;
+            credits_open <= OUTPUT_WORDS;
+            took_last <= 1'b0;
             credit_ok <= 1'b1;
             above_last <= '0;
         end else begin
-            credits <= credits_next;
+            credits_open <= credits_kept;
+            took_last <= took_credit;
             if (took_credit) begin
                 credit_ok <= (credits_kept >= 4'd2);
             end else begin
@@ -270,34 +290,26 @@ module rimu_axc_sched (
         end
     end
 
-    // Select the granted ring's read
+    // Name the picked ring for the grant check at the top
     logic [3:0] pick_ring;
-    logic       pick_fill;
-    logic       pick_sos;
-    logic [1:0] pick_offset;
 
     always_comb begin
         pick_ring = '0;
-        pick_fill = '0;
-        pick_sos = '0;
-        pick_offset = '0;
         for (int r = 0; r < 16; r++) begin
             pick_ring = pick_ring | (4'(r) & {4{pick[r]}});
-            pick_fill = pick_fill | (fill[r] & pick[r]);
-            pick_sos = pick_sos | (sos[r] & ~fill[r] & pick[r]);
-            pick_offset = pick_offset | (offset[r] & {2{pick[r]}});
         end
     end
 
     assign grant_ring = pick_ring;
 
-    // Register the grant (edge 1)
-    logic       grant_valid;
-    logic [3:0] grant_ring_hold;
-    logic       grant_fill;
-    logic       grant_sos;
-    logic [1:0] grant_offset;
-    logic       grant_clock;
+    // Register the grant (edge 1) one-hot, with the fill and start flags of
+    // the granted ring, which its pointer update overwrites on this edge.
+    // The tag is encoded from these on edge 2, so the pick meets no
+    // sixteen-way select before edge 1.
+    logic        grant_valid;
+    logic [15:0] granted_fill;
+    logic [15:0] granted_sos;
+    logic        grant_clock;
 
     always_ff @(posedge clk_core) begin
         if (!core_reset_n) begin
@@ -317,10 +329,8 @@ module rimu_axc_sched (
     );
 
     always_ff @(posedge grant_clock) begin
-        grant_ring_hold <= pick_ring;
-        grant_fill <= pick_fill;
-        grant_sos <= pick_sos;
-        grant_offset <= pick_offset;
+        granted_fill <= pick & fill;
+        granted_sos <= pick & sos & ~fill;
     end
 
     // Register the read of each antenna apart, so that no address wire is
@@ -399,11 +409,37 @@ module rimu_axc_sched (
         end
     end
 
+    // Encode the granted ring's tag (edge 2), loading only after a grant.
+    // A granted ring is reading, so no window start changes its offset on
+    // the grant edge, and the offset still holds its value at the grant.
+    logic [3:0] granted_ring;
+    logic [1:0] granted_offset;
+    logic       tag_clock;
+
+    always_comb begin
+        granted_ring = '0;
+        granted_offset = '0;
+        for (int r = 0; r < 16; r++) begin
+            granted_ring = granted_ring | (4'(r) & {4{granted[r]}});
+            granted_offset = granted_offset | (offset[r] & {2{granted[r]}});
+        end
+    end
+
+    rimu_clkgate u_tag_gate (
+        .clk       (clk_core),
+        .enable    (grant_valid),
+        .test_mode (test_mode),
+        .gated_clk (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock) begin
+        tag2_ring <= granted_ring;
+        tag2_fill <= |granted_fill;
+        tag2_sos <= |granted_sos;
+        tag2_offset <= granted_offset;
+    end
+
     always_ff @(posedge clk_core) begin
-        tag2_ring <= grant_ring_hold;
-        tag2_fill <= grant_fill;
-        tag2_sos <= grant_sos;
-        tag2_offset <= grant_offset;
         tag3_ring <= tag2_ring;
         tag3_fill <= tag2_fill;
         tag3_sos <= tag2_sos;
