@@ -340,11 +340,11 @@ module rimu_axc (
 
     // Ring writers and bank channels
     logic [3:0][3:0]   announce;
-    logic [3:0]        event_valid;
-    logic [3:0]        event_accept;
+    logic [3:0][3:0]   event_data;
+    logic [3:0][3:0]   event_mark;
+    logic [3:0][3:0]   event_loss;
+    logic [3:0][3:0]   event_slip;
     logic [3:0][1:0]   event_carrier;
-    logic [3:0][1:0]   event_kind;
-    logic [3:0]        event_mark;
     logic [3:0][1:0]   event_mark_position;
     logic [3:0][7:0]   event_row;
     logic [3:0]        read_valid;
@@ -375,11 +375,11 @@ module rimu_axc (
             .ring_base           (ring_base[4*a +: 4]),
             .ring_last_row       (ring_last_row[4*a +: 4]),
             .announce            (announce[a]),
-            .event_valid         (event_valid[a]),
-            .event_accept        (event_accept[a]),
-            .event_carrier       (event_carrier[a]),
-            .event_kind          (event_kind[a]),
+            .event_data          (event_data[a]),
             .event_mark          (event_mark[a]),
+            .event_loss          (event_loss[a]),
+            .event_slip          (event_slip[a]),
+            .event_carrier       (event_carrier[a]),
             .event_mark_position (event_mark_position[a]),
             .event_row           (event_row[a]),
             .read_valid          (read_valid[a]),
@@ -430,11 +430,11 @@ module rimu_axc (
         .ring_prefix_normal  (ring_prefix_normal),
         .ring_prefix_long    (ring_prefix_long),
         .ring_advance        (ring_advance),
-        .event_valid         (event_valid),
-        .event_accept        (event_accept),
-        .event_carrier       (event_carrier),
-        .event_kind          (event_kind),
+        .event_data          (event_data),
         .event_mark          (event_mark),
+        .event_loss          (event_loss),
+        .event_slip          (event_slip),
+        .event_carrier       (event_carrier),
         .event_mark_position (event_mark_position),
         .event_row           (event_row),
         .announce            (announce),

@@ -8,10 +8,10 @@ module rimu_axc_ring (
     input  logic        ring_enable,
     input  logic [7:0]  ring_last_row,
 
-    input  logic        event_valid,
-    input  logic        event_accept,
-    input  logic [1:0]  event_kind,
+    input  logic        event_data,
     input  logic        event_mark,
+    input  logic        event_loss,
+    input  logic        event_slip,
     input  logic [1:0]  event_mark_position,
     input  logic [7:0]  event_row,
 
@@ -61,9 +61,6 @@ module rimu_axc_ring (
     localparam logic [1:0] STATE_START = 2'd1;
     localparam logic [1:0] STATE_READ = 2'd2;
 
-    localparam logic [1:0] KIND_LOSS = 2'd1;
-    localparam logic [1:0] KIND_SLIP = 2'd2;
-
     logic [1:0]  state;
     logic [1:0]  state_next;
     logic [13:0] write_word;
@@ -72,16 +69,16 @@ module rimu_axc_ring (
     logic        ready_after;
     logic        plan_clean;
 
-    // Decode the partition event
+    // Take the partition event, decoded for this ring by its writer
     logic data_accept;
     logic loss;
     logic slip;
     logic mark;
 
-    assign data_accept = event_valid & event_accept;
-    assign loss = event_valid & (event_kind == KIND_LOSS);
-    assign slip = event_valid & (event_kind == KIND_SLIP);
-    assign mark = data_accept & event_mark;
+    assign data_accept = event_data;
+    assign loss = event_loss;
+    assign slip = event_slip;
+    assign mark = event_mark;
 
     // Compare the write count with the read pointer
     logic [13:0] written;
@@ -106,17 +103,14 @@ module rimu_axc_ring (
     assign disturb = kill | mark | slip;
 
     // Apply planner results only to an undisturbed ring. An overrun needs
-    // STATE_READ, so the start leaves out the overrun compare. The clock
-    // gates of the start's registers open on start_try alone and
-    // start_done selects at the register inputs, because the partition
-    // events come from the ring writers across the strip.
-    logic start_try;
+    // STATE_READ, so the start leaves out the overrun compare, which would
+    // otherwise reach six clock gate enables.
     logic start_done;
     logic window_done;
     logic new_frame;
 
-    assign start_try = plan_writeback & plan_clean & (state == STATE_START);
-    assign start_done = start_try & ring_enable & ~loss & ~mark & ~slip;
+    assign start_done = plan_writeback & plan_clean & (state == STATE_START)
+                      & ring_enable & ~loss & ~mark & ~slip;
     assign window_done = grant & (remaining == 11'd1);
     assign new_frame = start_done & plan_new_frame;
 
@@ -177,13 +171,11 @@ module rimu_axc_ring (
     assign ready = granted_last ? ready_after : ready_now;
     assign read_bank = read_word[1:0];
 
-    // Advance the read pointer. The gate opens for every ready ring, and the
-    // grant selects at the register inputs, because the grant comes from
-    // the round-robin pick too late for a clock gate enable.
+    // Advance the read pointer
     logic pointer_load;
     logic pointer_clock;
 
-    assign pointer_load = ready | start_try;
+    assign pointer_load = grant | start_done;
 
     rimu_clkgate u_pointer_gate (
         .clk       (clk_core),
@@ -198,7 +190,7 @@ module rimu_axc_ring (
             remaining <= plan_count;
             read_fill <= (plan_offset != 2'd0);
             read_sos <= 1'b1;
-        end else if (grant) begin
+        end else begin
             read_word <= read_word + 14'd1;
             remaining <= remaining - 11'd1;
             read_fill <= 1'b0;
@@ -211,22 +203,20 @@ module rimu_axc_ring (
 
     rimu_clkgate u_window_gate (
         .clk       (clk_core),
-        .enable    (start_try),
+        .enable    (start_done),
         .test_mode (test_mode),
         .gated_clk (window_clock)
     );
 
     always_ff @(posedge window_clock) begin
-        if (start_done) begin
-            read_offset <= plan_offset;
-        end
+        read_offset <= plan_offset;
     end
 
     // Advance the read row
     logic row_load;
     logic row_clock;
 
-    assign row_load = (ready & (read_word[1:0] == 2'd3)) | start_try;
+    assign row_load = (grant & (read_word[1:0] == 2'd3)) | start_done;
 
     rimu_clkgate u_row_gate (
         .clk       (clk_core),
@@ -238,12 +228,10 @@ module rimu_axc_ring (
     always_ff @(posedge row_clock) begin
         if (start_done) begin
             read_row <= plan_row;
-        end else if (grant) begin
-            if (read_row == ring_last_row) begin
-                read_row <= 8'd0;
-            end else begin
-                read_row <= read_row + 8'd1;
-            end
+        end else if (read_row == ring_last_row) begin
+            read_row <= 8'd0;
+        end else begin
+            read_row <= read_row + 8'd1;
         end
     end
 
@@ -272,7 +260,7 @@ module rimu_axc_ring (
     logic symbol_load;
     logic symbol_clock;
 
-    assign symbol_load = start_try;
+    assign symbol_load = start_done;
 
     rimu_clkgate u_symbol_gate (
         .clk       (clk_core),
@@ -282,19 +270,15 @@ module rimu_axc_ring (
     );
 
     always_ff @(posedge symbol_clock) begin
-        if (start_done) begin
-            symbol_start <= plan_symbol_start;
-            symbol_index <= plan_symbol_index;
-        end
+        symbol_start <= plan_symbol_start;
+        symbol_index <= plan_symbol_index;
     end
 
     // Count slips of the current frame; the scheduler supplies the sums
-    logic drift_step;
     logic drift_load;
     logic drift_clock;
 
-    assign drift_step = slip | ~core_reset_n;
-    assign drift_load = drift_step | (start_try & plan_new_frame);
+    assign drift_load = slip | new_frame | ~core_reset_n;
 
     rimu_clkgate u_drift_gate (
         .clk       (clk_core),
@@ -306,7 +290,7 @@ module rimu_axc_ring (
     always_ff @(posedge drift_clock) begin
         if (new_frame) begin
             drift <= plan_drift;
-        end else if (drift_step) begin
+        end else begin
             drift <= drift_next;
         end
     end
@@ -364,13 +348,23 @@ module rimu_axc_ring (
         loss_count <= loss_next;
     end
 
-    // Count overruns. The gate opens while the ring reads and the overrun
-    // compare selects at the register inputs, because the compare is too
-    // deep for a clock gate enable.
+    // Count overruns one edge after the overrun, from a register beside the
+    // counter's gate, because the compare is too deep for a clock gate
+    // enable. The overrun stops the ring, so no overrun follows on the next
+    // edge and none is missed.
+    logic overrun_seen;
     logic overrun_load;
     logic overrun_clock;
 
-    assign overrun_load = (state == STATE_READ) | ~core_reset_n;
+    always_ff @(posedge clk_core) begin
+        if (!core_reset_n) begin
+            overrun_seen <= 1'b0;
+        end else begin
+            overrun_seen <= overrun_hit;
+        end
+    end
+
+    assign overrun_load = overrun_seen | ~core_reset_n;
 
     rimu_clkgate u_overrun_gate (
         .clk       (clk_core),
@@ -382,7 +376,7 @@ module rimu_axc_ring (
     always_ff @(posedge overrun_clock) begin
         if (!core_reset_n) begin
             overrun_count <= 8'd0;
-        end else if (overrun_hit) begin
+        end else begin
             overrun_count <= overrun_count + 8'd1;
         end
     end
@@ -391,7 +385,7 @@ module rimu_axc_ring (
     logic window_count_load;
     logic window_count_clock;
 
-    assign window_count_load = start_try | ~core_reset_n;
+    assign window_count_load = start_done | ~core_reset_n;
 
     rimu_clkgate u_window_count_gate (
         .clk       (clk_core),
@@ -401,9 +395,7 @@ module rimu_axc_ring (
     );
 
     always_ff @(posedge window_count_clock) begin
-        if (start_done | ~core_reset_n) begin
-            window_count <= plan_windows;
-        end
+        window_count <= plan_windows;
     end
 
 endmodule

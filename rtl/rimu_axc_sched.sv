@@ -15,11 +15,11 @@ module rimu_axc_sched (
     input  logic [15:0][11:0] ring_prefix_long,
     input  logic [15:0][11:0] ring_advance,
 
-    input  logic [3:0]        event_valid,
-    input  logic [3:0]        event_accept,
+    input  logic [3:0][3:0]   event_data,
+    input  logic [3:0][3:0]   event_mark,
+    input  logic [3:0][3:0]   event_loss,
+    input  logic [3:0][3:0]   event_slip,
     input  logic [3:0][1:0]   event_carrier,
-    input  logic [3:0][1:0]   event_kind,
-    input  logic [3:0]        event_mark,
     input  logic [3:0][1:0]   event_mark_position,
     input  logic [3:0][7:0]   event_row,
     input  logic [3:0][3:0]   announce,
@@ -99,22 +99,18 @@ module rimu_axc_sched (
     logic [3:0][7:0]  loss_next;
 
     for (genvar a = 0; a < 4; a++) begin : counter
-        logic [15:0] event_drift;
-        logic [7:0]  event_loss;
+        logic [15:0] carrier_drift;
+        logic [7:0]  carrier_losses;
 
-        assign event_drift = drift[4*a + 32'(event_carrier[a])];
-        assign event_loss = loss_count[4*a + 32'(event_carrier[a])];
-        assign drift_next[a] = (event_drift + 16'd1) & {16{core_reset_n}};
-        assign loss_next[a] = (event_loss + 8'd1) & {8{core_reset_n}};
+        assign carrier_drift = drift[4*a + 32'(event_carrier[a])];
+        assign carrier_losses = loss_count[4*a + 32'(event_carrier[a])];
+        assign drift_next[a] = (carrier_drift + 16'd1) & {16{core_reset_n}};
+        assign loss_next[a] = (carrier_losses + 8'd1) & {8{core_reset_n}};
     end
 
     for (genvar r = 0; r < 16; r++) begin : ring
         localparam int ANTENNA = r / 4;
         localparam int CARRIER = r % 4;
-
-        logic ring_event;
-
-        assign ring_event = event_valid[ANTENNA] & (event_carrier[ANTENNA] == 2'(CARRIER));
 
         rimu_axc_ring u_ring (
             .clk_core            (clk_core),
@@ -122,10 +118,10 @@ module rimu_axc_sched (
             .test_mode           (test_mode),
             .ring_enable         (ring_enable[r]),
             .ring_last_row       (ring_last_row[r]),
-            .event_valid         (ring_event),
-            .event_accept        (event_accept[ANTENNA]),
-            .event_kind          (event_kind[ANTENNA]),
-            .event_mark          (event_mark[ANTENNA]),
+            .event_data          (event_data[ANTENNA][CARRIER]),
+            .event_mark          (event_mark[ANTENNA][CARRIER]),
+            .event_loss          (event_loss[ANTENNA][CARRIER]),
+            .event_slip          (event_slip[ANTENNA][CARRIER]),
             .event_mark_position (event_mark_position[ANTENNA]),
             .event_row           (event_row[ANTENNA]),
             .bank_busy           (announce[ANTENNA]),

@@ -17,11 +17,11 @@ module rimu_axc_writer (
     input  logic [3:0][7:0]  ring_last_row,
 
     output logic [3:0]       announce,
-    output logic             event_valid,
-    output logic             event_accept,
+    output logic [3:0]       event_data,
+    output logic [3:0]       event_mark,
+    output logic [3:0]       event_loss,
+    output logic [3:0]       event_slip,
     output logic [1:0]       event_carrier,
-    output logic [1:0]       event_kind,
-    output logic             event_mark,
     output logic [1:0]       event_mark_position,
     output logic [7:0]       event_row,
 
@@ -40,6 +40,8 @@ module rimu_axc_writer (
 );
 
     localparam logic [1:0] KIND_DATA = 2'd0;
+    localparam logic [1:0] KIND_LOSS = 2'd1;
+    localparam logic [1:0] KIND_SLIP = 2'd2;
 
     // Decode the beat at the partition port
     logic data_beat;
@@ -94,22 +96,32 @@ module rimu_axc_writer (
     assign plan_bank = write_bank[pk_carrier];
     assign plan_row = ring_base[pk_carrier] + write_row[pk_carrier];
 
-    // Announce the bank to the scheduler, three edges before the write
+    // Announce the bank to the scheduler, three edges before the write, and
+    // report the beat to the carrier's ring. The report is decoded here, one
+    // flag a carrier, because the rings are up to 450 um away and their
+    // clock gate enables take these flags.
+    logic [3:0] beat_carrier;
+
+    assign beat_carrier = 4'd1 << pk_carrier;
+
     always_ff @(posedge clk_core) begin
         if (!core_reset_n) begin
             announce <= 4'd0;
-            event_valid <= 1'b0;
+            event_data <= 4'd0;
+            event_mark <= 4'd0;
+            event_loss <= 4'd0;
+            event_slip <= 4'd0;
         end else begin
             announce <= accept ? (4'd1 << plan_bank) : 4'd0;
-            event_valid <= pk_valid;
+            event_data <= beat_carrier & {4{accept}};
+            event_mark <= beat_carrier & {4{accept & pk_mark}};
+            event_loss <= beat_carrier & {4{pk_valid & (pk_kind == KIND_LOSS)}};
+            event_slip <= beat_carrier & {4{pk_valid & (pk_kind == KIND_SLIP)}};
         end
     end
 
     always_ff @(posedge clk_core) begin
-        event_accept <= accept;
         event_carrier <= pk_carrier;
-        event_kind <= pk_kind;
-        event_mark <= pk_mark;
         event_mark_position <= pk_mark_pos;
         event_row <= write_row[pk_carrier];
     end
