@@ -50,15 +50,35 @@ module rimu_axc_writer (
     assign data_beat = pk_valid & (pk_kind == KIND_DATA);
     assign accept = data_beat & ring_enable[pk_carrier];
 
-    // Keep each ring's write bank and row, cleared while disabled
+    // Keep each ring's write bank and row, cleared while disabled, and a
+    // copy of its base row beside the banks. The bases are placed near the
+    // scheduler, which reads them all, and the select by pk_carrier out to
+    // them and back left no margin. The copy follows the base while the
+    // ring is disabled, which is the only time that RING_MEM may change.
     logic [3:0][1:0] write_bank;
     logic [3:0][7:0] write_row;
+    logic [3:0][7:0] base_row;
 
     for (genvar c = 0; c < 4; c++) begin : pointer
         logic       pointer_clock;
         logic       pointer_load;
         logic [1:0] next_bank;
         logic [7:0] next_row;
+        logic       base_clock;
+        logic [7:0] base;
+
+        rimu_clkgate u_base_gate (
+            .clk       (clk_core),
+            .enable    (~ring_enable[c]),
+            .test_mode (test_mode),
+            .gated_clk (base_clock)
+        );
+
+        always_ff @(posedge base_clock) begin
+            base <= ring_base[c];
+        end
+
+        assign base_row[c] = base;
 
         assign pointer_load = (accept & (pk_carrier == 2'(c))) | ~ring_enable[c];
 
@@ -94,7 +114,7 @@ module rimu_axc_writer (
     logic [7:0] plan_row;
 
     assign plan_bank = write_bank[pk_carrier];
-    assign plan_row = ring_base[pk_carrier] + write_row[pk_carrier];
+    assign plan_row = base_row[pk_carrier] + write_row[pk_carrier];
 
     // Announce the bank to the scheduler, three edges before the write, and
     // report the beat to the carrier's ring. The report is decoded here, one
@@ -197,7 +217,7 @@ module rimu_axc_writer (
     logic [3:0] read_here;
     logic [7:0] read_address;
 
-    assign read_address = ring_base[read_carrier] + read_row;
+    assign read_address = base_row[read_carrier] + read_row;
 
     assign write_here = write3_valid ? (4'd1 << write3_bank) : 4'd0;
     assign read_here = read_valid ? (4'd1 << read_bank) : 4'd0;
