@@ -143,3 +143,12 @@ the clock tree. Area is standard-cell area without taps.
      - 0
      - 21,175 after one pass
      - 8,424
+   * - `Top clock tree, scheduler enables <top_rtl_fixes.rst>`_
+     - ecd75b9
+     - clock tree
+     - +1.9
+     - 0
+     - -69.6
+     -
+     -
+     -
