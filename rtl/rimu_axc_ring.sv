@@ -8,10 +8,10 @@ module rimu_axc_ring (
     input  logic        ring_enable,
     input  logic [7:0]  ring_last_row,
 
-    input  logic        event_valid,
-    input  logic        event_accept,
-    input  logic [1:0]  event_kind,
+    input  logic        event_data,
     input  logic        event_mark,
+    input  logic        event_loss,
+    input  logic        event_slip,
     input  logic [1:0]  event_mark_position,
     input  logic [7:0]  event_row,
 
@@ -61,9 +61,6 @@ module rimu_axc_ring (
     localparam logic [1:0] STATE_START = 2'd1;
     localparam logic [1:0] STATE_READ = 2'd2;
 
-    localparam logic [1:0] KIND_LOSS = 2'd1;
-    localparam logic [1:0] KIND_SLIP = 2'd2;
-
     logic [1:0]  state;
     logic [1:0]  state_next;
     logic [13:0] write_word;
@@ -72,16 +69,16 @@ module rimu_axc_ring (
     logic        ready_after;
     logic        plan_clean;
 
-    // Decode the partition event
+    // Take the partition event, decoded for this ring by its writer
     logic data_accept;
     logic loss;
     logic slip;
     logic mark;
 
-    assign data_accept = event_valid & event_accept;
-    assign loss = event_valid & (event_kind == KIND_LOSS);
-    assign slip = event_valid & (event_kind == KIND_SLIP);
-    assign mark = data_accept & event_mark;
+    assign data_accept = event_data;
+    assign loss = event_loss;
+    assign slip = event_slip;
+    assign mark = event_mark;
 
     // Compare the write count with the read pointer
     logic [13:0] written;
@@ -103,14 +100,17 @@ module rimu_axc_ring (
     assign kill = ~ring_enable | loss | overrun_hit;
     assign mark_taken = mark & ~kill;
     assign anchor = mark_taken & (state == STATE_OFF);
-    assign disturb = kill | mark_taken | slip;
+    assign disturb = kill | mark | slip;
 
-    // Apply planner results only to an undisturbed ring
+    // Apply planner results only to an undisturbed ring. An overrun needs
+    // STATE_READ, so the start leaves out the overrun compare, which would
+    // otherwise reach six clock gate enables.
     logic start_done;
     logic window_done;
     logic new_frame;
 
-    assign start_done = plan_writeback & plan_clean & (state == STATE_START) & ~disturb;
+    assign start_done = plan_writeback & plan_clean & (state == STATE_START)
+                      & ring_enable & ~loss & ~mark & ~slip;
     assign window_done = grant & (remaining == 11'd1);
     assign new_frame = start_done & plan_new_frame;
 
@@ -295,12 +295,16 @@ module rimu_axc_ring (
         end
     end
 
-    // Keep the latest mark with the slip count at that mark
+    // Keep the latest mark with the slip count at that mark. The gate opens
+    // on every mark beat. A mark that the ring does not take (disabled, lost
+    // or overrun in the same cycle) is stored too, but the kill clears
+    // frame_pending and frame_fresh, so the planner never uses it, and the
+    // next mark taken overwrites it.
     logic mark_clock;
 
     rimu_clkgate u_mark_gate (
         .clk       (clk_core),
-        .enable    (mark_taken),
+        .enable    (mark),
         .test_mode (test_mode),
         .gated_clk (mark_clock)
     );
@@ -344,11 +348,23 @@ module rimu_axc_ring (
         loss_count <= loss_next;
     end
 
-    // Count overruns
+    // Count overruns one edge after the overrun, from a register beside the
+    // counter's gate, because the compare is too deep for a clock gate
+    // enable. The overrun stops the ring, so no overrun follows on the next
+    // edge and none is missed.
+    logic overrun_seen;
     logic overrun_load;
     logic overrun_clock;
 
-    assign overrun_load = overrun_hit | ~core_reset_n;
+    always_ff @(posedge clk_core) begin
+        if (!core_reset_n) begin
+            overrun_seen <= 1'b0;
+        end else begin
+            overrun_seen <= overrun_hit;
+        end
+    end
+
+    assign overrun_load = overrun_seen | ~core_reset_n;
 
     rimu_clkgate u_overrun_gate (
         .clk       (clk_core),

@@ -17,11 +17,11 @@ module rimu_axc_writer (
     input  logic [3:0][7:0]  ring_last_row,
 
     output logic [3:0]       announce,
-    output logic             event_valid,
-    output logic             event_accept,
+    output logic [3:0]       event_data,
+    output logic [3:0]       event_mark,
+    output logic [3:0]       event_loss,
+    output logic [3:0]       event_slip,
     output logic [1:0]       event_carrier,
-    output logic [1:0]       event_kind,
-    output logic             event_mark,
     output logic [1:0]       event_mark_position,
     output logic [7:0]       event_row,
 
@@ -40,6 +40,8 @@ module rimu_axc_writer (
 );
 
     localparam logic [1:0] KIND_DATA = 2'd0;
+    localparam logic [1:0] KIND_LOSS = 2'd1;
+    localparam logic [1:0] KIND_SLIP = 2'd2;
 
     // Decode the beat at the partition port
     logic data_beat;
@@ -48,15 +50,35 @@ module rimu_axc_writer (
     assign data_beat = pk_valid & (pk_kind == KIND_DATA);
     assign accept = data_beat & ring_enable[pk_carrier];
 
-    // Keep each ring's write bank and row, cleared while disabled
+    // Keep each ring's write bank and row, cleared while disabled, and a
+    // copy of its base row beside the banks. The bases are placed near the
+    // scheduler, which reads them all, and the select by pk_carrier out to
+    // them and back left no margin. The copy follows the base while the
+    // ring is disabled, which is the only time that RING_MEM may change.
     logic [3:0][1:0] write_bank;
     logic [3:0][7:0] write_row;
+    logic [3:0][7:0] base_row;
 
     for (genvar c = 0; c < 4; c++) begin : pointer
         logic       pointer_clock;
         logic       pointer_load;
         logic [1:0] next_bank;
         logic [7:0] next_row;
+        logic       base_clock;
+        logic [7:0] base;
+
+        rimu_clkgate u_base_gate (
+            .clk       (clk_core),
+            .enable    (~ring_enable[c]),
+            .test_mode (test_mode),
+            .gated_clk (base_clock)
+        );
+
+        always_ff @(posedge base_clock) begin
+            base <= ring_base[c];
+        end
+
+        assign base_row[c] = base;
 
         assign pointer_load = (accept & (pk_carrier == 2'(c))) | ~ring_enable[c];
 
@@ -92,24 +114,34 @@ module rimu_axc_writer (
     logic [7:0] plan_row;
 
     assign plan_bank = write_bank[pk_carrier];
-    assign plan_row = ring_base[pk_carrier] + write_row[pk_carrier];
+    assign plan_row = base_row[pk_carrier] + write_row[pk_carrier];
 
-    // Announce the bank to the scheduler, three edges before the write
+    // Announce the bank to the scheduler, three edges before the write, and
+    // report the beat to the carrier's ring. The report is decoded here, one
+    // flag a carrier, because the rings are up to 450 um away and their
+    // clock gate enables take these flags.
+    logic [3:0] beat_carrier;
+
+    assign beat_carrier = 4'd1 << pk_carrier;
+
     always_ff @(posedge clk_core) begin
         if (!core_reset_n) begin
             announce <= 4'd0;
-            event_valid <= 1'b0;
+            event_data <= 4'd0;
+            event_mark <= 4'd0;
+            event_loss <= 4'd0;
+            event_slip <= 4'd0;
         end else begin
             announce <= accept ? (4'd1 << plan_bank) : 4'd0;
-            event_valid <= pk_valid;
+            event_data <= beat_carrier & {4{accept}};
+            event_mark <= beat_carrier & {4{accept & pk_mark}};
+            event_loss <= beat_carrier & {4{pk_valid & (pk_kind == KIND_LOSS)}};
+            event_slip <= beat_carrier & {4{pk_valid & (pk_kind == KIND_SLIP)}};
         end
     end
 
     always_ff @(posedge clk_core) begin
-        event_accept <= accept;
         event_carrier <= pk_carrier;
-        event_kind <= pk_kind;
-        event_mark <= pk_mark;
         event_mark_position <= pk_mark_pos;
         event_row <= write_row[pk_carrier];
     end
@@ -185,7 +217,7 @@ module rimu_axc_writer (
     logic [3:0] read_here;
     logic [7:0] read_address;
 
-    assign read_address = ring_base[read_carrier] + read_row;
+    assign read_address = base_row[read_carrier] + read_row;
 
     assign write_here = write3_valid ? (4'd1 << write3_bank) : 4'd0;
     assign read_here = read_valid ? (4'd1 << read_bank) : 4'd0;
