@@ -208,7 +208,11 @@ Top bench:
 - a partition packer mutant (``rimu_ant_packer.sv`` line 204) that was
   proved equivalent before the answer register change and whose proof now
   ends without a verdict, so it counts as a survivor. The control draw
-  passes at its bar of 14 of 20.
+  passes at its bar of 14 of 20;
+- after the scheduler enable changes (top RTL fixes record), a bit of a
+  writer's copy of its ring bases inverted: it moves that ring's writes
+  and reads by the same rows, so no output changes. The draw then caught
+  26 of 30 and 15 of 20 in control.
 
 The Q half of the filter is never driven with a changing value by the top
 bench, so faults in its low bits would go unseen there. The partition bench

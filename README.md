@@ -32,7 +32,7 @@ listed in [runs/README.rst](runs/README.rst).
 | Hold, sign-off, every mode and corner | no negative slack | -3.8 ps at FF on 6 scan shift endpoints (sign-off, miss) | not routed; -16.6 ps at SS and -39.7 ps at FF after the tree (141 um trial) | partition routing and sign-off; top floorplan |
 | Partition throughput | at least 500 samples per 1,000 cycles | 500 | | partition bench `test=workload` |
 | Output throughput | at least 1,000 words per 1,000 cycles | | 1000 | top bench `test=workload` |
-| Cells after synthesis | planned 26,000 and 16,000; sign-off bar 78,000 and 48,000 | 27,900 (held flush acknowledge) | 33,841 (answer register) | partition routing and sign-off; top RTL record (answer register) |
+| Cells after synthesis | planned 26,000 and 16,000; sign-off bar 78,000 and 48,000 | 27,900 (held flush acknowledge) | 33,860 (scheduler enables) | partition routing and sign-off; top RTL record |
 | Utilization | 58% and 52% | 64.6% routed (miss) | 49.8% after the tree (141 um trial) | partition routing and sign-off (`make floorplan-targets`); top floorplan |
 | Plain channels | at most 12 um | none | widest 1.86 um | partition routing and sign-off; top floorplan |
 | Outline | about 2:1 and about 6:1 | 123.6 x 62.6 um | 887.7 x 145.5 um (6.1:1, 141 um trial) | partition routing and sign-off; top floorplan |
@@ -76,11 +76,18 @@ Open:
 - The top's clock after the tree: insertion delay 721.2 ps at SS (limit
   595 ps), skew 264.7 ps at SS and 162.6 ps at FF counting the clock gates'
   own pins, and hold buffers 11.43% of cell area (limit 10%).
-- The top's setup after the tree is -50.4 ps at SS, on a scan shift path
-  into a writer register, and up to -13.7 ps on the scheduler's ring clock
-  gate enables. Those enables and the writers' clock gate enables from the
-  partitions' `pk_*` outputs are the remaining RTL candidates.
-- The top is about twice its planned cell count (33,841 against 16,000).
+- The top's RTL changed after the floorplan trials: the scheduler now
+  picks before the credit check, the ring clock gates take shorter
+  enables, and each writer reports partition events as registered flags
+  and keeps a copy of its ring bases (top RTL fixes record). A clock tree
+  of that RTL at density 0.45 in the 130 um core met setup at SS (+1.9 ps)
+  with hold at -69.6 ps at FF, 374 of its 377 misses on scan inputs. The
+  ring pointer loop keeps only +7 to +13 ps, which the floorplan and the
+  tree's skew decide. It has no layout in the 141 um core yet. The mutants
+  check of the top catches 26 of 30 there, and one survivor (a flipped bit
+  of a ring base copy, which moves that ring's writes and reads together)
+  lies in the new code.
+- The top is about twice its planned cell count (33,860 against 16,000).
   The mutants that survive are listed in the testbench record in runs/.
 
 ## Using it
