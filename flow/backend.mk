@@ -21,10 +21,19 @@ $(call stamp,stitch,,flow/stitch.tcl)
 $(call stamp,cts,$(CTS_SETTINGS) $(CTS_LEVEL_SETTINGS),$(CTS_FILES) $(LOAD_FILES) $(SDC_FILES))
 $(call stamp,global_route,$(CTS_SETTINGS),$(GR_SCRIPT) $(LOAD_FILES) $(SDC_FILES))
 $(call stamp,route,$(ROUTE_SETTINGS),$(ROUTE_SCRIPT) $(LOAD_FILES))
-$(call stamp,eco,,flow/eco.tcl $(LOAD_FILES))
-# The electrical repair stage runs with ECO=1. Its detailed route on the
-# whole routed partition did not converge (563 then 448 violations at 20
-# minutes a pass on 4 threads), so it is off by default.
+# The repair's margins are small, since the stage's extraction gave the
+# routed partition's slew misses as sign-off did (122 pins, worst 282 ps),
+# and each cell that it adds costs the router: at a 10 ps hold margin and a
+# 20% slew margin it added 503 cells, and the router left 616 markers after
+# two passes and stopped in its third on a pin without access (DRT-1231).
+ECO_HOLD_MARGIN_PS ?= 2
+ECO_SLEW_MARGIN ?= 3
+ECO_CAP_MARGIN ?= 0
+export ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN ECO_CAP_MARGIN
+ECO_SETTINGS := ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN ECO_CAP_MARGIN
+$(call stamp,eco,$(ECO_SETTINGS),flow/eco.tcl flow/extract.tcl $(LOAD_FILES))
+# The electrical and hold repair stage runs with ECO=1, between the
+# detailed route and the fill
 ECO ?= 0
 ifeq ($(ECO),1)
 export FINISH_INPUT := 5_4_eco
@@ -56,9 +65,11 @@ $(BUILD)/5_2_global_route.odb: $(BUILD)/5_1_cts.odb $(STAMPS)/global_route
 $(BUILD)/5_3_route.odb: $(BUILD)/5_2_global_route.odb $(STAMPS)/route
 	$(OPENROAD) $(ROUTE_SCRIPT) 2>&1 | tee $(LOGS)/5_3_route.log
 
-# Repair what routing left of slew, capacitance and fanout, on nets that
-# case analysis hid from the earlier repairs too
+# Repair what routing left of slew, capacitance, fanout and hold, judged on
+# the routed wires' extraction, on nets that case analysis hid from the
+# earlier repairs too
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_route.odb $(STAMPS)/eco
+	EXTRACT_INPUT=5_3_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/$(FINISH_INPUT).odb $(STAMPS)/finish

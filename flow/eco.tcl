@@ -1,39 +1,71 @@
-# Electrical repair on the routed database
+# Electrical and hold repair on the routed database
 
+# A scripted ECO stage. It judges the routed wires by their extracted
+# parasitics (flow/extract.tcl, run just before it), repairs slew,
+# capacitance and fanout and then hold, and routes again only the nets of
+# the cells that it adds, resizes or moves. Every other cell is locked
+# while the new ones are legalized.
 source flow/load.tcl
 
 set ::clock_tree_built 1
 load_stage $build/5_3_route.odb
 set block [ord::get_db_block]
+set spef $build/5_3_route.spef
+if {![file exists $spef]} {
+    puts "Error: ECO: no parasitics at $spef"
+    exit 1
+}
+foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+}
 
 # Free scan_en and test_mode, whose case analysis in the constraints keeps
 # repair_design off their nets, so that their fanout gets buffered too.
-# Extraction would drop the router's patches from the block, so the repair
-# judges placement estimates and the routed wires are extracted only once
-# the database is written.
+# The shift paths' hold is repaired with them free as well.
 unset_case_analysis [get_ports {scan_en test_mode}]
-estimate_parasitics -placement
+report_slack 5_4_eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_4_eco_before.rpt
 
-# Note every cell's place, to find what the repair moves
-set places [dict create]
+# Note every cell's place and master, to find what the repair changes
+set before [dict create]
 foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-# Repair slew, capacitance and fanout, and legalize
-# Repair on placement estimates, since the incremental global route can't
-# give every net's parasitics (RSZ-0074)
+# Repair with margins, since the repair's estimates of the nets that it
+# changes are coarser than extraction
 global_route -start_incremental
-repair_design
-detailed_placement
-check_placement -verbose
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 
-# Take the wires off every net of a new or moved cell
-set touched [dict create]
+# Lock every cell that the repair left as it was, and legalize the rest
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] location master status
+    if {$master ne [[$inst getMaster] getName]} continue
+    if {$status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net of a new, resized or moved cell
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] location master status
+        if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
+    }
+    incr changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
@@ -48,7 +80,7 @@ dict for {name net} $touched {
         incr wires
     }
 }
-puts "ECO: [dict size $touched] nets touched, $wires wires taken off"
+puts "ECO: $changed cells added, resized or moved, [dict size $touched] nets touched, $wires wires taken off"
 
 # Route the touched nets again
 global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
@@ -61,8 +93,3 @@ puts "ECO: $markers markers left"
 
 global_connect
 write_db $build/5_4_eco.odb
-
-# Report what is left on the extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_4_eco_after.rpt
-puts [exec cat $reports/5_4_eco_after.rpt]

@@ -179,3 +179,12 @@ the clock tree. Area is standard-cell area without taps.
      -
      -
      -
+   * - `Partition repair on the routed database <eco_rimu_ant.rst>`_
+     - 2303696 (layout), ECO stage of this record
+     - ECO stage's detailed route, not finished
+     - +132.1 (before the repair)
+     - 0
+     - -3.8 (before the repair)
+     -
+     - 446 after two passes
+     -
