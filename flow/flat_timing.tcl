@@ -21,7 +21,7 @@ proc judge {passed label detail} {
 }
 
 foreach name {FLAT_MODE FLAT_CORNER FLAT_TOP FLAT_PARTITION FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST
-        FLAT_TOP_SPEF FLAT_PARTITION_SPEF FLAT_SDC FLAT_REPORT FLAT_SLACK_MIN_PS FLAT_CLOCKS} {
+        FLAT_TOP_SPEF FLAT_PARTITION_SPEF FLAT_SDC FLAT_REPORT FLAT_SLACK_MIN_PS FLAT_CROSSING_PS FLAT_CLOCKS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         give_up "setting $name is missing"
     }
@@ -100,6 +100,24 @@ puts "$physical tap and fill cells without a timing view left out"
 set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
 puts "Reading $::env(FLAT_SDC)"
 read_sdc $::env(FLAT_SDC)
+
+# Each partition bounds its crossings between clk_rx and clk_core to one
+# core period of data path and leaves their hold unchecked, in its own
+# constraints of both modes. The top's constraints name no such crossing,
+# since only the partitions hold one, so each copy's receive clock gets the
+# partition's exceptions here, or flat timing reads them as paths between
+# related clocks.
+set rx_clocks [get_clocks -quiet clk_rx*]
+if {[llength $rx_clocks] == 0} {
+    give_up "no receive clock clk_rx* in $::env(FLAT_SDC)"
+}
+foreach clock $rx_clocks {
+    set_max_delay $::env(FLAT_CROSSING_PS) -ignore_clock_latency -from $clock -to [get_clocks clk_core]
+    set_max_delay $::env(FLAT_CROSSING_PS) -ignore_clock_latency -from [get_clocks clk_core] -to $clock
+    set_false_path -hold -from $clock -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks clk_core] -to $clock
+}
+puts "Partition crossing exceptions on [llength $rx_clocks] receive clocks, $::env(FLAT_CROSSING_PS) ps"
 
 # Annotate the wires of the top and of each partition copy. Read each SPEF
 # once and after the SDC: the SDC's loads are timed wrongly when they come

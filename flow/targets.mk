@@ -59,6 +59,9 @@ FLAT_PARTITION_SPEF ?= build/$(FLAT_PARTITION)/6_final.spef
 FLAT_SDC ?= constraints/$(FLAT_TOP).$(MODE).sdc
 FLAT_REPORT ?= build/$(FLAT_TOP)/reports/flat_$(MODE)_$(CORNER).rpt
 FLAT_SLACK_MIN_PS ?= 0
+# The partition's bound on its crossings between clk_rx and clk_core, the
+# core period of its constraints in both modes
+FLAT_CROSSING_PS ?= 1017.25
 FLAT_CLOCKS ?= propagated
 STA := sta -no_init -no_splash -threads $(THREADS) -exit
 
@@ -71,7 +74,7 @@ flat:
 	FLAT_MODE=$(MODE) FLAT_CORNER=$(CORNER) FLAT_TOP=$(FLAT_TOP) FLAT_PARTITION=$(FLAT_PARTITION) \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
 	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_SDC=$(FLAT_SDC) \
-	    FLAT_REPORT=$(FLAT_REPORT) FLAT_SLACK_MIN_PS=$(FLAT_SLACK_MIN_PS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	    FLAT_REPORT=$(FLAT_REPORT) FLAT_SLACK_MIN_PS=$(FLAT_SLACK_MIN_PS) FLAT_CROSSING_PS=$(FLAT_CROSSING_PS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
 	    $(STA) flow/flat_timing.tcl 2>&1 | tee $(LOGS)/flat_$(MODE)_$(CORNER).log
 
 # Run every mode and corner, each in its own session, and fail at the end
