@@ -25,8 +25,10 @@ The last column names the test or run that covers it.
        the one exception to registered inputs. A registered copy returns
        credits.
      - top bench run ``test=stalls``; the paths from ``fft_ready`` in the
-       flat timing report (``make flat``), which read +8.4 ps at SS on an
-       unfinished route of the previous floorplan (pending a final route)
+       flat timing report (``make flat``). On the routed top of the top
+       routing record (one router pass, markers left) they read +33.5 ps
+       of setup at SS and -2.5 ps of hold at FF, into
+       ``u_output.transfer``: the hold miss stays open.
    * - R2
      - A 128-sample symbol with prefixes 9 and 73 puts window starts inside
        words. Whole-word reads then send prefix samples and drop the last

@@ -188,3 +188,12 @@ the clock tree. Area is standard-cell area without taps.
      -
      - 446 after two passes
      -
+   * - `Top layout on the routed partition's views <route_rimu_axc.rst>`_
+     - 65617ec (flow), fdd6504 (RTL)
+     - routed with one router pass, GDS, flat timing, whole sign-off
+     - -100.1 (flat timing at SS)
+     - -5,063
+     - -88.3 (flat timing at SS)
+     - 0
+     - 16,549 after one pass
+     - 62,251 (with partitions and banks)

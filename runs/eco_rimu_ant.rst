@@ -61,13 +61,42 @@ buffers and 15 hold buffers; 43 cells and 79 nets were touched. This round
 ran at 3 threads beside the top's detailed route, and its router passes take
 about 55 minutes each there.
 
-The router's passes in this round:
+The router's passes in this round (pin access 14 minutes first):
 
 .. code-block:: text
 
-   pass 0: 865 violations, 54 minutes on 3 threads
-   pass 1: 446 violations, 47 minutes on 3 threads
+   pass 0: 865 violations, 53 minutes on 3 threads
+   pass 1: 446 violations, 47 minutes
+   pass 2: 443 violations, 21 minutes
+   pass 3:   3 violations, 22 minutes
+   pass 4:   0 violations,  2 minutes
+   ECO: 0 markers left
 
-Its third pass was running when this record was written, so the round has
-no routed database yet, and the partition's final layout, views and
-sign-off stay those of the detailed route without repair.
+The routed repair took 2 hours 25 minutes in the router at 3 threads
+(``make LEVEL=rimu_ant THREADS=3 ECO=1 eco``, the stage of commit 65617ec).
+A session of its own extracted the repaired database as the stage does and
+timed it (``flow/extract.tcl`` and a report script in a scratch folder):
+
+.. code-block:: text
+
+   5_4_eco_after ss: setup WNS 133.6 ps, TNS 0.0 ps, hold WNS 12.9 ps
+   5_4_eco_after ff: setup WNS 474.0 ps, TNS 0.0 ps, hold WNS 2.8 ps
+   slew violators: 0
+
+The repaired layout is not yet the partition's final layout. ``make
+LEVEL=rimu_ant ECO=1 gds`` filled and streamed it, but the next call, which
+wrote the views, was made without ``ECO=1``: the finish stage's stamp then
+named the unrepaired route as its input, and make filled and streamed that
+again, with the views from it. The partition's final layout, its views and
+its third whole sign-off run (below) are therefore those of the unrepaired
+route, which the top's layout also holds. ``ECO=1`` must be given to every
+later call.
+
+Third whole sign-off run
+------------------------
+
+``signoff run signoff/rimu_ant.toml -j 6 --record`` on the refilled
+unrepaired layout (commit 65617ec) gave the figures of the second run
+exactly (setup +132.1 ps, hold -3.766 ps at FF on the same six endpoints,
+122 slew pins, worst 282 ps). With those two items in signoff/pending it
+ends in SIGNOFF OPEN: 25 checks passed, slack and electrical open.

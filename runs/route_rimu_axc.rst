@@ -112,3 +112,142 @@ The GDS of the one-pass route streams in about 2 minutes (256 MB).
 (``flow/layout_picture.py``), with the 21,175 markers still in it: the
 top's power straps cover most of the view, the banks stand in pairs beside
 the four partitions.
+
+Layout on the routed partition's views
+--------------------------------------
+
+The top was laid out again from synthesis in the committed floorplan of the
+top floorplan record (141 um core, placement density 0.35), on the views of
+the routed partition (commit 65617ec for the flow, the top's RTL of commit
+fdd6504): ``make LEVEL=rimu_axc THREADS=12 ROUTE_PASSES=1 gds``.
+
+.. code-block:: text
+
+   4_place ss: setup WNS -39.0 ps, TNS -39.0 ps, hold WNS 10.5 ps
+   5_1_cts ss: setup WNS -49.3 ps, TNS -63.5 ps, hold WNS -55.1 ps
+   5_1_cts ff: setup WNS 97.1 ps, TNS 0.0 ps, hold WNS -69.6 ps
+   5_2_global_route ss: setup WNS -181.2 ps, TNS -15628.9 ps, hold WNS -111.5 ps
+   5_2_global_route ff: setup WNS 155.5 ps, TNS 0.0 ps, hold WNS -94.9 ps
+
+The clock tree stage added 11,909 hold buffers and left the design at 50%
+of the core (62,251 um2). Global routing left no overflow after 12 extra
+rounds (1.265 m of wire). Its worst setup path runs from a writer's merge
+register at the west end (``antenna[0].u_writer.merge_data[124]``) to the
+output stage in the centre: 400 ps lie in one buffer driving 26 fF of
+global-route wire, and the capture clock arrives 116 ps before the launch
+clock.
+
+The detailed router ran twice on that global route. Allowed six passes,
+its first pass took 62 minutes at 12 threads and left 16,549 violations,
+and its second had reached 30% of the die with 11,337 after 22 minutes. At
+that rate six passes would have ended too late for a whole sign-off run in
+the same working day, so it was stopped and the router was run again with
+one pass, which repeated the first pass exactly (59 minutes, 16,549
+violations):
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    458      0    369      0     52      0      8      0
+   EOL                  0    510      0    127      0    165      0     29      0     11      0      1
+   Metal Spacing       83    323      0    879      0   1015      0    153      0     42      0      5
+   Recheck             10   1906      0   1488      0   1082      0    304      0     63      0      5
+   Short                0    736     22    254     13    770     50    186     24    154      6      0
+   eolKeepOut           0   3837      0    470      0    756      0    132      0     48      0      3
+   Total wire length = 1151647 um.
+
+The finish stage filled the rows, wrote the netlist and parasitics and
+streamed the GDS, with the partition's layout after its repair on the
+routed database (partition repair record) in each of the four places. The
+partition's abstract from that layout equals the one that the top was
+placed and routed on byte for byte; its timing views changed with the
+repair. The finish stage's own report on the extracted wires, with the
+markers still in them:
+
+.. code-block:: text
+
+   6_final ss: setup WNS 202.7 ps, TNS 0.0 ps, hold WNS -114.1 ps
+   6_final ff: setup WNS 372.5 ps, TNS 0.0 ps, hold WNS -74.8 ps
+
+Flat timing of this layout, with each partition copy's crossing exceptions
+(``make flat-all``, commit 13b394e):
+
+.. code-block:: text
+
+   FAIL  setup func ss: WNS -100.1 ps, TNS -5063.1 ps (limit 0.0 ps)
+   FAIL  hold func ss: WNS -88.3 ps, TNS -3069.2 ps (limit 0.0 ps)
+   ok    setup func ff: WNS 175.4 ps, TNS 0.0 ps (limit 0.0 ps)
+   FAIL  hold func ff: WNS -74.9 ps, TNS -4378.6 ps (limit 0.0 ps)
+   ok    setup shift ss: WNS 447.1 ps, TNS 0.0 ps (limit 0.0 ps)
+   ok    hold shift ss: WNS 2.6 ps, TNS 0.0 ps (limit 0.0 ps)
+   ok    setup shift ff: WNS 680.2 ps, TNS 0.0 ps (limit 0.0 ps)
+   FAIL  hold shift ff: WNS -13.8 ps, TNS -36.2 ps (limit 0.0 ps)
+
+Before the crossing exceptions were added, the same run read -702.4 ps of
+setup and -379.4 ps of hold at SS, all on the partitions' FIFO
+synchronizers, which the top's constraints do not name. The worst setup
+paths now end at ``u_output.fft_data`` and ``u_output.entry[*].content``,
+from the writers' merge registers at the die's ends; the worst hold paths
+end at scan inputs of ``antenna[2].u_writer.merge_data``. The paths from
+``fft_ready`` keep +33.5 ps of setup at SS and miss hold by 2.5 ps at FF
+into ``u_output.transfer``.
+
+The project's target scripts on the final database (``make
+floorplan-targets``, ``targets`` and ``clocks PARTITION_INSERTION_PS=223``):
+
+.. code-block:: text
+
+   ok    utilization: 49.7% of 125157 um2 core (target 52.0% +- 3.0)
+   ok    plain channels: 25 channels, 12 without cells, widest of those 1.86 um (limit 12.0 um)
+   FAIL  hold buffer area: 10.23% (limit 10.0%), 11909 buffers, 868.2 um2
+   ok    SLVT share: 5.63% (limit 35.0%), 3174 cells
+   ok    insertion delay ss: 465.2 ps at u_sched.ring[5].u_ring.read_row[0]$_DFF_P_/CLK (limit 595.0 ps)
+   FAIL  skew ss: 229.1 ps (limit 100.0 ps), 206.1 ps at antenna[2].u_writer.u_arrived_gate.u_icg/CLK to 435.2 ps at u_sched.ring[5].u_ring.read_row[0]$_DFF_P_/CLK, 10040 sinks
+   ok    insertion delay ff: 313.5 ps at u_ant0/clk_core (limit 595.0 ps), with the partition's 223.0 ps budget inside
+   FAIL  skew ff: 132.4 ps (limit 100.0 ps), 122.5 ps at antenna[2].u_writer.u_arrived_gate.u_icg/CLK to 254.9 ps at u_sched.ring[5].u_ring.read_row[0]$_DFF_P_/CLK, 10040 sinks
+
+The die is 888.9 x 145.8 um and the core 884.6 x 141.5 um (125,157 um2).
+At 52% the 62,203 um2 that the routed top fills would need a core of about
+119,600 um2, 884.6 x 135.2 um at the present width (die about
+888.9 x 139.5 um). ``runs/images/rimu_axc_layout.png`` is the picture of
+this layout's GDS (``make layout-picture``); the top's M7 power straps cover
+most of it.
+
+The scan shift simulation of the final netlist (``LEVEL=rimu_axc bash
+tests/scan/run.sh``) shifted all nine chains with no mismatch and counted
+every one of the 32,095 scan flops, but failed on polarity:
+
+.. code-block:: text
+
+   scan: chain 3 holds 7270 flops (2394 at the top, 4876 in u_ant3 chain 0), 353 bits compared, 0 mismatches
+   scan: FAIL out3: 7270 flops behind in3, but inverted
+   scan: FAIL u_ant3/in0: 2394 flops behind in3, but inverted
+
+Each scan flop inverts, so 2,394 flops should hand ``u_ant3`` the pattern
+as it went in. One more inversion lies in the top's part of chain 3; it
+has not been traced.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/rimu_axc.toml -j 12 --record`` on this layout
+(commit 65617ec, with the partition's third whole run beside it) had
+reached these results when this record was written:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, bench, coverage, gatesim, crossings, mutants, grid, placement
+   FAIL  equiv        5 of 6 items passed, 517 s
+         fail macros: 8 of 2576 macro inputs differ from the synthesised netlist: u_ant3/scan_in[0], u_ant3/scan_in[1], ...
+   FAIL  rtl          4 of 6 items passed, 1403 s
+         error registers: 6 of 9872 registers' next states are undecided, with differences elsewhere: u_sched.u_planner.new_start_hold[10], ...
+         fail macros: 8 of 2576 macro inputs differ from the RTL: u_ant3/scan_in[0], ...
+   FAIL  lvs          6 of 7 items passed, 2237 s
+         fail shorts: 757 shorts: VDD to VSS to _00049_ to _00129_, ...
+
+The partitions' ``scan_in`` pins are tied in the synthesized top and driven
+by the top's chains after stitching; the configuration's ``[[inserted]]``
+entry names only the top's own scan ports. The shorts come from the
+router's markers.
+
+Its drc, routing and timing checks were still running.

@@ -11,14 +11,14 @@ ingress, FIFO, resampler and packer) placed four times.
 
 ![Top level after its clock tree in the 141 um core: partitions (green) flush south, banks (grey) beside them, scheduler, merge and output stage north of the centre](runs/images/rimu_axc_5_1_cts.png)
 
-The design is **not signed off**. The partition is laid out from the current
-RTL, routed clean, streamed and through a whole sign-off run, which FAILS on
-a hold miss of 3.8 ps at FF on six scan shift paths and stays OPEN on 122
-slew misses, both listed in signoff/pending. The top has a new floorplan
-(141 um high, placement density 0.35) whose first router pass leaves
-17,586 markers. It has no finished route and no whole sign-off run, and it
-must be floorplanned again on the new partition views, which are 0.49 um
-wider.
+The design is **not signed off**. Both levels have a routed GDS and a whole
+sign-off run. The partition's layout (routed clean) stays OPEN on two items
+listed in signoff/pending: a hold miss of 3.8 ps at FF on six scan shift
+paths and 122 slew misses at SS. A repair stage on its routed database
+(`make LEVEL=rimu_ant ECO=1 eco`) clears both by the stage's own extraction
+and routes clean, but that layout has not yet been filled, streamed or
+signed off. The top is routed with one router pass, which leaves 16,549
+markers, and its whole sign-off run FAILS (see Status).
 
 ## Targets
 
@@ -27,21 +27,21 @@ listed in [runs/README.rst](runs/README.rst).
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, placed, ideal clocks | 1017.25 ps period, 5% OCV | +239.2 ps | -40.7 ps (141 um trial) | partition routing and sign-off (placement stage); top floorplan |
-| Setup, sign-off, every mode and corner | no negative slack | +132.1 ps (sign-off) | not routed; -50.4 ps at SS after the tree, -210.6 ps on global-route parasitics (141 um trial) | partition routing and sign-off; top floorplan |
-| Hold, sign-off, every mode and corner | no negative slack | -3.8 ps at FF on 6 scan shift endpoints (sign-off, miss) | not routed; -16.6 ps at SS and -39.7 ps at FF after the tree (141 um trial) | partition routing and sign-off; top floorplan |
+| Setup at SS, placed, ideal clocks | 1017.25 ps period, 5% OCV | +239.2 ps | -39.0 ps (after placement's repair) | partition routing and sign-off (placement stage); top routing |
+| Setup, sign-off, every mode and corner | no negative slack | +132.1 ps (sign-off) | sign-off still running; flat timing -100.1 ps at SS (miss) | partition routing and sign-off; top routing |
+| Hold, sign-off, every mode and corner | no negative slack | -3.8 ps at FF on 6 scan shift endpoints (sign-off, miss) | sign-off still running; flat timing -88.3 ps at SS, -74.9 ps at FF (miss) | partition routing and sign-off; top routing |
 | Partition throughput | at least 500 samples per 1,000 cycles | 500 | | partition bench `test=workload` |
 | Output throughput | at least 1,000 words per 1,000 cycles | | 1000 | top bench `test=workload` |
 | Cells after synthesis | planned 26,000 and 16,000; sign-off bar 78,000 and 48,000 | 27,900 (held flush acknowledge) | 33,860 (scheduler enables) | partition routing and sign-off; top RTL record |
-| Utilization | 58% and 52% | 64.6% routed (miss) | 49.8% after the tree (141 um trial) | partition routing and sign-off (`make floorplan-targets`); top floorplan |
-| Plain channels | at most 12 um | none | widest 1.86 um | partition routing and sign-off; top floorplan |
-| Outline | about 2:1 and about 6:1 | 123.6 x 62.6 um | 887.7 x 145.5 um (6.1:1, 141 um trial) | partition routing and sign-off; top floorplan |
-| SLVT share | at most 35% of cells | 5.8% routed | 6.7% after the tree (141 um trial) | partition routing and sign-off; top floorplan (`make targets`) |
-| clk_core insertion delay | 350 ps in the partition, 595 ps to any sink | 241.6 ps at SS, 139.2 ps at FF (routed) | 721.2 ps at SS at a register file register (miss), 477.2 ps at FF, with the partition's 223 ps inside its pins (141 um trial) | partition routing and sign-off (`make clocks`); top floorplan (`make clocks PARTITION_INSERTION_PS=223`) |
-| Skew | 100 ps outside scheduled offsets | 146.0 ps at SS (miss), 84.3 ps at FF, counting clock gates (routed) | 264.7 ps at SS, 162.6 ps at FF (miss), counting clock gates (141 um trial) | partition routing and sign-off; top floorplan (`make clocks`) |
+| Utilization | 58% and 52% | 64.6% routed (miss) | 49.7% routed | partition routing and sign-off (`make floorplan-targets`); top routing |
+| Plain channels | at most 12 um | none | widest 1.86 um | partition routing and sign-off; top routing |
+| Outline | about 2:1 and about 6:1 | 123.6 x 62.6 um | 888.9 x 145.8 um die, 884.6 x 141.5 um core (6.1:1) | partition routing and sign-off; top routing |
+| SLVT share | at most 35% of cells | 5.8% routed | 5.6% routed | partition routing and sign-off; top routing (`make targets`) |
+| clk_core insertion delay | 350 ps in the partition, 595 ps to any sink | 241.6 ps at SS, 139.2 ps at FF (routed) | 465.2 ps at SS at a ring register, 313.5 ps at FF, with the partition's 223 ps inside its pins (routed) | partition routing and sign-off (`make clocks`); top routing (`make clocks PARTITION_INSERTION_PS=223`) |
+| Skew | 100 ps outside scheduled offsets | 146.0 ps at SS (miss), 84.3 ps at FF, counting clock gates (routed) | 229.1 ps at SS, 132.4 ps at FF (miss), counting clock gates (routed) | partition routing and sign-off; top routing (`make clocks`) |
 | Offsets | at most 150 ps, within 20 ps of schedule | none scheduled | none scheduled; the levels meet within 9.4 ps at SS and 21.3 ps at FF | clock schedule |
-| Hold buffers | under 8% and 10% of cell area | 5.05% (3,269 buffers) routed | 11.43% (13,384 buffers) after the tree (miss, 141 um trial) | partition routing and sign-off; top floorplan (`make targets`) |
-| IR drop | 1.5% per level | passes sign-off's ir check (routed) | not run | partition routing and sign-off |
+| Hold buffers | under 8% and 10% of cell area | 5.05% (3,269 buffers) routed | 10.23% (11,909 buffers) routed (miss) | partition routing and sign-off; top routing (`make targets`) |
+| IR drop | 1.5% per level | passes sign-off's ir check (routed) | sign-off still running | partition routing and sign-off; top routing |
 | Grant to beat | exactly 5 cycles | | assertion passes in every top bench run | top bench |
 
 ## Status
@@ -49,44 +49,55 @@ listed in [runs/README.rst](runs/README.rst).
 Closed: the specification and interface, the reference models, the RTL of
 the partition, both testbenches (every run passes), mutants and coverage at
 both levels (in CI), constraints of both modes, the flow from synthesis to
-GDS, the partition's layout of the current RTL with its views (abstract and
-one Liberty a corner, each written in a session of its own) and its whole
-sign-off run, the scan shift simulation of the partition and of the top's
-netlist after its clock tree, and the top's clock trunk and tree (see
-doc/clock_schedule.rst).
+GDS with a repair stage on the routed database, the partition's layout with
+its views (abstract and one Liberty a corner, each written in a session of
+its own) and its whole sign-off run, the top's layout to GDS on those views
+with its whole sign-off run, flat timing of the routed top in both modes at
+SS and FF, the scan shift simulation of both final netlists, and the top's
+clock trunk and tree (see doc/clock_schedule.rst).
 
-Open:
+Open at the partition (partition routing and sign-off, partition repair
+records):
 
-- The top's detailed route. In the 141 um core at a placement density of
-  0.35 the router's first pass took 88 minutes and left 17,586 markers
-  (21,175 in the 130 um core at 0.60), and its second pass had reached 30%
-  of the die with 12,223 when it was stopped (top floorplan record). No
-  routed database of this floorplan exists, and the top has no whole
-  sign-off run, no flat timing on a final netlist, no IR drop figure and no
-  scan shift simulation of a final netlist.
-- The top must be floorplanned again on the partition's new views, whose
-  outline is 0.49 um wider than those its trials used.
-- The partition's sign-off FAILS on hold (-3.8 ps at FF on six scan shift
-  paths into the history registers) and is OPEN on 122 slew misses at SS
-  (worst 282 ps on flop outputs with 15 loads in the systolic delay lines,
-  and 274 ps on clock gates' `SE` pins). Both need a repair on the routed
-  database and stand in signoff/pending.
-- The partition's skew is 146.0 ps at SS counting its clock gates (limit
-  100 ps), and its routed utilization is 64.6% (target 58%).
-- The top's clock after the tree: insertion delay 721.2 ps at SS (limit
-  595 ps), skew 264.7 ps at SS and 162.6 ps at FF counting the clock gates'
-  own pins, and hold buffers 11.43% of cell area (limit 10%).
-- The top's RTL changed after the floorplan trials: the scheduler now
-  picks before the credit check, the ring clock gates take shorter
-  enables, and each writer reports partition events as registered flags
-  and keeps a copy of its ring bases (top RTL fixes record). A clock tree
-  of that RTL at density 0.45 in the 130 um core met setup at SS (+1.9 ps)
-  with hold at -69.6 ps at FF, 374 of its 377 misses on scan inputs. The
-  ring pointer loop keeps only +7 to +13 ps, which the floorplan and the
-  tree's skew decide. It has no layout in the 141 um core yet. The mutants
-  check of the top catches 26 of 30 there, and one survivor (a flipped bit
-  of a ring base copy, which moves that ring's writes and reads together)
-  lies in the new code.
+- Sign-off is OPEN on hold (-3.8 ps at FF on six scan shift paths) and
+  slew (122 pins at SS, worst 282 ps), both in signoff/pending. The repair
+  stage on the routed database added 43 cells, routed clean in five router
+  passes, and by its own extraction leaves +133.6 ps of setup at SS, +2.8 ps
+  of hold at FF and no slew miss. That layout still needs fill, GDS, views
+  and a whole sign-off run, and the top must then be streamed and signed off
+  again with it.
+- Skew 146.0 ps at SS counting its clock gates (limit 100 ps), and routed
+  utilization 64.6% (target 58%).
+
+Open at the top (top routing record):
+
+- The detailed route. One router pass leaves 16,549 markers (62 minutes
+  at 12 threads); the second pass ran at about a third of the first's pace
+  and was stopped. Sign-off's LVS finds 757 shorts in the layout, one of
+  them between VDD and VSS.
+- The whole sign-off run of this layout (`signoff run
+  signoff/rimu_axc.toml -j 12 --record`) had failed equiv and rtl (the
+  partitions' `scan_in` pins, which the top's scan stitching rewires, and
+  six undecided planner registers) and lvs (757 shorts), and passed lock,
+  size, design, structure, bench, coverage, gatesim, crossings, mutants,
+  grid and placement, while its drc and timing checks were still running.
+- Flat timing of the routed top (`make flat-all`, commit 13b394e): setup
+  -100.1 ps at SS in the functional mode, on paths from the writers' merge
+  registers at the die's ends to the output stage in the centre; hold
+  -88.3 ps at SS and -74.9 ps at FF in the functional mode on scan inputs of
+  the writers' merge registers, and -13.8 ps at FF in the shift mode. The
+  paths from `fft_ready` (R1) keep +33.5 ps of setup at SS but miss hold by
+  2.5 ps at FF.
+- Clock targets on the final database: skew 229.1 ps at SS and 132.4 ps at
+  FF (limit 100 ps), and hold buffers 10.23% of cell area (limit 10%).
+  Insertion delay (465.2 ps at SS) and the SLVT share (5.6%) meet theirs.
+- The top's scan shift simulation of its final netlist shifts all nine
+  chains with no mismatch, but fails its polarity check on chain 3: the
+  2,394 top flops ahead of `u_ant3`'s chain hand it the pattern inverted,
+  one inversion more than their count gives. The cause has not been traced.
+- The RTL is not frozen: the writers' merge outputs need a register stage
+  near the output stage, or the top's floorplan must bring them closer (top
+  routing record).
 - The top is about twice its planned cell count (33,860 against 16,000).
   The mutants that survive are listed in the testbench record in runs/.
 
