@@ -137,7 +137,12 @@ The last column names the test or run that covers it.
      - medium
      - The top's analysis counts each partition at the power of its own
        sustained-workload run, beside 4 mW for each SRAM.
-     - top IR-drop run (pending)
+     - the ir check of the top's whole sign-off run (top routing
+       record): 0.89% on VDD and 0.86% on VSS, with each partition at the
+       power of its own sign-off run, which is the check's default for a
+       hardened block. The 4 mW for each SRAM is not yet in the
+       configuration (``[power] macro_mw``), and the grid is fed at every
+       top strap rather than at bump positions: both open.
    * - S5
      - At full load the array has no spare capacity, so a link clock a few
        ppm faster than the trim allows fills the FIFO and drops samples

@@ -190,10 +190,11 @@ the clock tree. Area is standard-cell area without taps.
      -
    * - `Top layout on the routed partition's views <route_rimu_axc.rst>`_
      - 65617ec (flow), fdd6504 (RTL)
-     - routed with one router pass, GDS, flat timing, whole sign-off
-     - -100.1 (flat timing at SS)
-     - -5,063
-     - -88.3 (flat timing at SS)
+     - routed with one router pass, GDS, flat timing, whole sign-off run
+       (FAIL in nine checks; routing check not ended)
+     - -100.1 (sign-off and flat timing)
+     - -5,063 (flat timing)
+     - -88.3 at SS, -74.9 at FF (sign-off)
      - 0
      - 16,549 after one pass
      - 62,251 (with partitions and banks)

@@ -231,12 +231,14 @@ Whole sign-off run
 ------------------
 
 ``signoff run signoff/rimu_axc.toml -j 12 --record`` on this layout
-(commit 65617ec, with the partition's third whole run beside it) had
-reached these results when this record was written:
+(commit 65617ec for the configuration, with the partition's third whole run
+beside it on the layout that the top holds). Its results, in the order that
+they ended:
 
 .. code-block:: text
 
-   PASS  lock, size, design, structure, bench, coverage, gatesim, crossings, mutants, grid, placement
+   PASS  lock, size, design, structure, bench, coverage, gatesim, crossings, mutants,
+         grid, placement, power, macros, ir, parasitics, corners, constrained, exceptions, sdc
    FAIL  equiv        5 of 6 items passed, 517 s
          fail macros: 8 of 2576 macro inputs differ from the synthesised netlist: u_ant3/scan_in[0], u_ant3/scan_in[1], ...
    FAIL  rtl          4 of 6 items passed, 1403 s
@@ -244,10 +246,48 @@ reached these results when this record was written:
          fail macros: 8 of 2576 macro inputs differ from the RTL: u_ant3/scan_in[0], ...
    FAIL  lvs          6 of 7 items passed, 2237 s
          fail shorts: 757 shorts: VDD to VSS to _00049_ to _00129_, ...
+   FAIL  drc          3 of 20 items passed, 4319 s
+         fail rule/M4.AUX.3: 299 of 'M4 may not bend' ...
+         fail rule/M4.S.1: 274 ..., rule/M4.S.2: 260 ..., rule/M5.S.2: 50 ... and 13 more rules
+   FAIL  electrical   13 of 19 items passed, 5714 s
+         fail slew/func/SS: 2153 pins over; worst u_sched.ring[0].u_ring.u_write_gate.u_icg/SE 1.443 ns (at most 0.25)
+   FAIL  slack        29 of 36 items passed, 5716 s
+         fail setup/func/SS: -0.10007 ns (at least 0), antenna[0].u_writer.merge_data[41]$_DFF_P_/QN to u_output.fft_data[41]$_DFF_P_/D; 191 of 22751 endpoints miss
+         fail hold/func/SS: -0.088348 ns, u_sched.ring[3].u_ring.mark_row[6]$_DFF_P_/QN to antenna[2].u_writer.merge_data[84]$_DFF_P_/SI; 111 endpoints miss
+         fail hold/func/TT: -0.078824 ns; 130 endpoints miss
+         fail hold/func/FF: -0.074943 ns, antenna[2].u_writer.pointer[1].base[3]$_DFF_P_/QN to antenna[2].u_writer.merge_data[124]$_DFF_P_/SI; 472 endpoints miss
+         (the same in the shift mode)
+   FAIL  clocks       38 of 40 items passed, 6666 s
+         fail slew/func/TT: 236.19 ps (at most 60), u_regfile.partition[0].issue_data[17]$_DFF_P_/CLK; 226 of 9951 pins over
 
-The partitions' ``scan_in`` pins are tied in the synthesized top and driven
-by the top's chains after stitching; the configuration's ``[[inserted]]``
-entry names only the top's own scan ports. The shorts come from the
-router's markers.
+The ir check read 0.89% of drop on VDD (6.25 mV) and 0.86% on VSS, with
+the grid fed at every top strap and each partition at its own run's power.
+Sign-off's slack equals the project's flat timing to the picosecond at SS
+(-100.07 ps of setup, -88.35 ps of hold), so the flat script's crossing
+exceptions and parasitics agree with sign-off's.
 
-Its drc, routing and timing checks were still running.
+The causes, each in signoff/pending:
+
+- equiv and rtl, macros: the partitions' ``scan_in`` pins are tied in the
+  synthesized top and driven by the top's chains after stitching, and the
+  configuration's ``[[inserted]]`` entry can name only the top's own ports
+  (a trial entry with ``u_ant*/scan_in*`` was refused: it matches no port
+  of the final netlist). The top's RTL must bring each partition's chain to
+  scan ports of its own.
+- rtl, registers: six planner registers undecided beside those
+  differences; not examined apart from them.
+- lvs, drc and the clock slews: the markers that one router pass left.
+- electrical: the ring write gates' ``SE`` pins (1.443 ns), whose net case
+  analysis keeps from every repair, as the partition's were before its
+  test inputs were freed at placement.
+- slack: the merge path above, and hold on scan inputs of one writer's merge
+  registers; the top has no hold repair after global routing.
+
+The run began at 20:18 and had not ended when this record was committed,
+two hours and a half later. Its routing check was still at work: it runs
+the router's checker tile by tile, and splits a tile that runs out of time,
+so that one tile alone took from 20:31 to 22:11 with its four parts. Its
+levels and record checks and its verdict are therefore not in this record,
+and runs/signoff.csv has no row of the top yet. With the failures above it
+cannot end in SIGNOFF PASS or OPEN until their rows stand in
+signoff/pending, as they now do.

@@ -28,8 +28,8 @@ listed in [runs/README.rst](runs/README.rst).
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
 | Setup at SS, placed, ideal clocks | 1017.25 ps period, 5% OCV | +239.2 ps | -39.0 ps (after placement's repair) | partition routing and sign-off (placement stage); top routing |
-| Setup, sign-off, every mode and corner | no negative slack | +132.1 ps (sign-off) | sign-off still running; flat timing -100.1 ps at SS (miss) | partition routing and sign-off; top routing |
-| Hold, sign-off, every mode and corner | no negative slack | -3.8 ps at FF on 6 scan shift endpoints (sign-off, miss) | sign-off still running; flat timing -88.3 ps at SS, -74.9 ps at FF (miss) | partition routing and sign-off; top routing |
+| Setup, sign-off, every mode and corner | no negative slack | +132.1 ps (sign-off) | -100.1 ps at SS on 191 endpoints (sign-off, miss); flat timing the same | partition routing and sign-off; top routing |
+| Hold, sign-off, every mode and corner | no negative slack | -3.8 ps at FF on 6 scan shift endpoints (sign-off, miss) | -88.3 ps at SS, -78.8 ps at TT, -74.9 ps at FF (sign-off, miss); flat timing the same at SS and FF | partition routing and sign-off; top routing |
 | Partition throughput | at least 500 samples per 1,000 cycles | 500 | | partition bench `test=workload` |
 | Output throughput | at least 1,000 words per 1,000 cycles | | 1000 | top bench `test=workload` |
 | Cells after synthesis | planned 26,000 and 16,000; sign-off bar 78,000 and 48,000 | 27,900 (held flush acknowledge) | 33,860 (scheduler enables) | partition routing and sign-off; top RTL record |
@@ -41,7 +41,7 @@ listed in [runs/README.rst](runs/README.rst).
 | Skew | 100 ps outside scheduled offsets | 146.0 ps at SS (miss), 84.3 ps at FF, counting clock gates (routed) | 229.1 ps at SS, 132.4 ps at FF (miss), counting clock gates (routed) | partition routing and sign-off; top routing (`make clocks`) |
 | Offsets | at most 150 ps, within 20 ps of schedule | none scheduled | none scheduled; the levels meet within 9.4 ps at SS and 21.3 ps at FF | clock schedule |
 | Hold buffers | under 8% and 10% of cell area | 5.05% (3,269 buffers) routed | 10.23% (11,909 buffers) routed (miss) | partition routing and sign-off; top routing (`make targets`) |
-| IR drop | 1.5% per level | passes sign-off's ir check (routed) | sign-off still running | partition routing and sign-off; top routing |
+| IR drop | 1.5% per level | passes sign-off's ir check (routed) | 0.89% on VDD, 0.86% on VSS (sign-off's ir check, grid fed at every top strap) | partition routing and sign-off; top routing |
 | Grant to beat | exactly 5 cycles | | assertion passes in every top bench run | top bench |
 
 ## Status
@@ -51,10 +51,10 @@ the partition, both testbenches (every run passes), mutants and coverage at
 both levels (in CI), constraints of both modes, the flow from synthesis to
 GDS with a repair stage on the routed database, the partition's layout with
 its views (abstract and one Liberty a corner, each written in a session of
-its own) and its whole sign-off run, the top's layout to GDS on those views
-with its whole sign-off run, flat timing of the routed top in both modes at
-SS and FF, the scan shift simulation of both final netlists, and the top's
-clock trunk and tree (see doc/clock_schedule.rst).
+its own) and its whole sign-off run, the top's layout to GDS on those
+views, flat timing of the routed top in both modes at SS and FF, the scan
+shift simulation of the partition's final netlist, and the top's clock
+trunk and tree (see doc/clock_schedule.rst).
 
 Open at the partition (partition routing and sign-off, partition repair
 records):
@@ -68,6 +68,8 @@ records):
   again with it.
 - Skew 146.0 ps at SS counting its clock gates (limit 100 ps), and routed
   utilization 64.6% (target 58%).
+- None of these runs asks for a change to the partition's RTL, which is
+  ready to freeze.
 
 Open at the top (top routing record):
 
@@ -76,11 +78,14 @@ Open at the top (top routing record):
   and was stopped. Sign-off's LVS finds 757 shorts in the layout, one of
   them between VDD and VSS.
 - The whole sign-off run of this layout (`signoff run
-  signoff/rimu_axc.toml -j 12 --record`) had failed equiv and rtl (the
+  signoff/rimu_axc.toml -j 12 --record`) FAILS equiv and rtl (the
   partitions' `scan_in` pins, which the top's scan stitching rewires, and
-  six undecided planner registers) and lvs (757 shorts), and passed lock,
-  size, design, structure, bench, coverage, gatesim, crossings, mutants,
-  grid and placement, while its drc and timing checks were still running.
+  six undecided planner registers), lvs (757 shorts), drc, electrical
+  (2,153 slew misses, worst 1.443 ns on the ring write gates' `SE` pins),
+  slack and clocks (clock slew 236 ps at TT). Its routing check, which runs
+  the router's checker tile by tile, had not ended after two and a half
+  hours, so the run's levels check and verdict are not yet known. Each miss
+  stands in signoff/pending with its cause.
 - Flat timing of the routed top (`make flat-all`, commit 13b394e): setup
   -100.1 ps at SS in the functional mode, on paths from the writers' merge
   registers at the die's ends to the output stage in the centre; hold
@@ -123,7 +128,7 @@ levels. It takes about 20 minutes on 15 cores.
 | `make LEVEL=rimu_axc ROUTE_PASSES=N route` | the top's detailed route, limited to N router passes (1 by default, 0 for no limit) |
 | `make LEVEL=... BUILD_ROOT=DIR ...` | the stages in a folder of their own under DIR, for a trial |
 | `make LEVEL=... tcl TCL=script` | an OpenROAD script of your own in the level's settings, with no stage built |
-| `make LEVEL=... ECO=1 gds` | the flow with the electrical repair stage on the routed database before fill |
+| `make LEVEL=... ECO=1 gds` | the flow with the slew and hold repair stage on the routed database before fill, judged on its own extraction; give `ECO=1` to every later call of that level, or make fills the unrepaired route again |
 | `make LEVEL=... layout-picture` | a picture of the streamed layout into `runs/images/` (builds the GDS first) |
 | `make trial` | trial synthesis of the partition at 8, 9 and 10 systolic cells |
 | `make LEVEL=... picture` | the layout picture of a stage into `runs/images/` |
