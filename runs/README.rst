@@ -191,7 +191,7 @@ the clock tree. Area is standard-cell area without taps.
    * - `Top layout on the routed partition's views <route_rimu_axc.rst>`_
      - 65617ec (flow), fdd6504 (RTL)
      - routed with one router pass, GDS, flat timing, whole sign-off run
-       (FAIL in nine checks; routing check not ended)
+       (SIGNOFF FAIL: 20 passed, 8 failed, levels open)
      - -100.1 (sign-off and flat timing)
      - -5,063 (flat timing)
      - -88.3 at SS, -74.9 at FF (sign-off)

@@ -283,11 +283,25 @@ The causes, each in signoff/pending:
 - slack: the merge path above, and hold on scan inputs of one writer's merge
   registers; the top has no hold repair after global routing.
 
-The run began at 20:18 and had not ended when this record was committed,
-two hours and a half later. Its routing check was still at work: it runs
-the router's checker tile by tile, and splits a tile that runs out of time,
-so that one tile alone took from 20:31 to 22:11 with its four parts. Its
-levels and record checks and its verdict are therefore not in this record,
-and runs/signoff.csv has no row of the top yet. With the failures above it
-cannot end in SIGNOFF PASS or OPEN until their rows stand in
-signoff/pending, as they now do.
+The routing check ended last, after 2 hours and 20 minutes: it runs the
+router's checker tile by tile and splits a tile that runs out of time (one
+tile alone took from 20:31 to 22:11 with its four parts). It failed on the
+router's markers (3,798 end-of-line keep-out markers on M2 among them, and
+cut spacing and cut shorts on V2 to V6, some against VDD and VSS). The run
+took 2 hours and 24 minutes and ended:
+
+.. code-block:: text
+
+   OPEN  levels       0 of 1 items passed, 0 s
+         fail rimu_ant: build/signoff/rimu_ant/report.json says OPEN [open: listed at the block's level]
+   figures: bench_words_per_kcycle=1000 bench_cycles=15131 synth_cells=33840 die_area_um2=1.2961e+05
+            core_area_um2=1.2516e+05 cell_area_um2=8490.2 wire_length_um=1.1516e+06 power_mw=166.68
+            period_ns=1.0172 setup_slack_ns=-0.10007 hold_slack_ns=-0.088348 timed_endpoints=45854
+   SIGNOFF FAIL rimu_axc (not signed off): 20 passed; failed: equiv, rtl, routing, drc, lvs, slack,
+            clocks, electrical; open: levels
+
+The top's rows in signoff/pending were written while the run was going,
+after the run had read the list, so the run reports those checks as failed
+rather than open. The levels check is open because the partition's own
+run is OPEN on its two listed items. The run recorded its figures in
+runs/signoff.csv.

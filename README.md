@@ -18,7 +18,7 @@ paths and 122 slew misses at SS. A repair stage on its routed database
 (`make LEVEL=rimu_ant ECO=1 eco`) clears both by the stage's own extraction
 and routes clean, but that layout has not yet been filled, streamed or
 signed off. The top is routed with one router pass, which leaves 16,549
-markers, and its whole sign-off run FAILS (see Status).
+markers, and its whole sign-off run ends in SIGNOFF FAIL (see Status).
 
 ## Targets
 
@@ -82,10 +82,10 @@ Open at the top (top routing record):
   partitions' `scan_in` pins, which the top's scan stitching rewires, and
   six undecided planner registers), lvs (757 shorts), drc, electrical
   (2,153 slew misses, worst 1.443 ns on the ring write gates' `SE` pins),
-  slack and clocks (clock slew 236 ps at TT). Its routing check, which runs
-  the router's checker tile by tile, had not ended after two and a half
-  hours, so the run's levels check and verdict are not yet known. Each miss
-  stands in signoff/pending with its cause.
+  slack, clocks (clock slew 236 ps at TT) and routing (the router's
+  markers), and its levels check is open on the partition's OPEN run:
+  SIGNOFF FAIL, 20 checks passed (2 hours 24 minutes at 12 jobs). Each
+  miss stands in signoff/pending with its cause.
 - Flat timing of the routed top (`make flat-all`, commit 13b394e): setup
   -100.1 ps at SS in the functional mode, on paths from the writers' merge
   registers at the die's ends to the output stage in the centre; hold
