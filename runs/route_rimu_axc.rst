@@ -140,10 +140,10 @@ clock.
 The detailed router ran twice on that global route. Allowed six passes,
 its first pass took 62 minutes at 12 threads and left 16,549 violations,
 and its second had reached 30% of the die with 11,337 after 22 minutes. At
-that rate six passes would have ended too late for a whole sign-off run in
-the same working day, so it was stopped and the router was run again with
-one pass, which repeated the first pass exactly (59 minutes, 16,549
-violations):
+that rate the six passes would have taken several hours more, so the
+router was stopped and run again with one pass, to reach a routed database
+and a whole sign-off run first. That run repeated the first pass exactly
+(59 minutes, 16,549 violations):
 
 .. code-block:: text
 
