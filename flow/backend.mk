@@ -16,6 +16,8 @@ CTS_FILES := $(CTS_SCRIPT) $(wildcard flow/$(DESIGN).trunk.tcl)
 # and may have its own global route script
 GR_SCRIPT := $(firstword $(wildcard flow/$(DESIGN).global_route.tcl) flow/global_route.tcl)
 ROUTE_SCRIPT := $(firstword $(wildcard flow/$(DESIGN).route.tcl) flow/route.tcl)
+# and its own post-route repair
+REPAIR_SCRIPT := $(firstword $(wildcard flow/$(DESIGN).repair.tcl) flow/repair.tcl)
 $(call stamp,scan,,flow/scan.tcl)
 $(call stamp,stitch,,flow/stitch.tcl)
 $(call stamp,cts,$(CTS_SETTINGS) $(CTS_LEVEL_SETTINGS),$(CTS_FILES) $(CTS_LEVEL_FILES) $(LOAD_FILES) $(SDC_FILES))
@@ -34,7 +36,7 @@ REPAIR_SLEW_MARGIN ?= 3
 REPAIR_CAP_MARGIN ?= 0
 export REPAIR_HOLD_MARGIN_PS REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN
 REPAIR_SETTINGS := REPAIR_HOLD_MARGIN_PS REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN
-$(call stamp,repair,$(REPAIR_SETTINGS),flow/repair.tcl flow/extract.tcl $(LOAD_FILES))
+$(call stamp,repair,$(REPAIR_SETTINGS) $(REPAIR_LEVEL_SETTINGS),$(REPAIR_SCRIPT) flow/extract.tcl $(LOAD_FILES))
 $(call stamp,finish,,flow/finish.tcl $(LOAD_FILES))
 $(call stamp,gds,CELL_GDS CELL_LEFS,$(KLAYOUT_DIR)/asap7.lyt)
 
@@ -65,7 +67,7 @@ $(BUILD)/5_3_route.odb: $(BUILD)/5_2_global_route.odb $(STAMPS)/route
 # earlier repairs too. Every level's final layout comes from this stage.
 $(BUILD)/5_4_repair.odb: $(BUILD)/5_3_route.odb $(STAMPS)/repair
 	EXTRACT_INPUT=5_3_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log
-	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOGS)/5_4_repair.log
+	$(OPENROAD) $(REPAIR_SCRIPT) 2>&1 | tee $(LOGS)/5_4_repair.log
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/5_4_repair.odb $(STAMPS)/finish
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log

@@ -73,10 +73,14 @@ export GR_SETUP_PASSES := 20
 GR_LEVEL_SETTINGS := GR_SETUP_PASSES
 
 # Detailed routing
-# Router passes at the top, 0 for no limit: the router runs until no
-# violation is left or its own iteration limit (see the route script)
-export ROUTE_PASSES ?= 0
+# Router passes of the route stage, 0 for no limit. At the top that stage
+# is a probe of one pass, whose extracted wires the post-route repair
+# judges; the repair stage then routes the whole top again from the guides
+# with no pass limit (flow/rimu_axc.repair.tcl).
+export ROUTE_PASSES ?= 1
 ROUTE_SETTINGS := ROUTE_PASSES
+# The post-route repair repairs setup too, with the global route's passes
+REPAIR_LEVEL_SETTINGS := GR_SETUP_PASSES SETUP_MARGIN_PS
 
 # Targets
 export HOLD_AREA_MAX_PCT := 10

@@ -1,10 +1,12 @@
 # Top detailed routing
 
-# The router's first pass over the top took 94 minutes on 8 threads and left
-# 20,609 violations, and its second pass ran at a tenth an hour. The number
-# of passes is therefore a setting (ROUTE_PASSES, 0 for no limit), so that a
-# first full pass can reach sign-off with what the router has left. The
-# router counts its last pass from 0, and -droute_end_iter 1 ran two.
+# The number of passes is a setting (ROUTE_PASSES, 0 for no limit). The
+# top's flow routes one pass here as a probe: its wires are extracted and
+# repaired, and the repair stage routes the whole top again with no limit
+# (flow/rimu_axc.repair.tcl). The router counts its last pass from 0, and
+# -droute_end_iter 1 ran two. On the top of commit 9343ef1 the first pass
+# took 21 minutes at 10 threads (16,591 violations) and the route converged
+# to none in seven passes and 70 minutes.
 source flow/load.tcl
 
 set ::clock_tree_built 1
