@@ -47,7 +47,8 @@ handoff:
 
 # Write one level's views. The view scripts write beside the database that
 # they read, so each reads a link to the final layout in a work folder, and
-# nothing is written into the level's own build.
+# nothing is written into the level's own build. The extraction stays in
+# the work folder too, since the partition's view script reads it there.
 handoff-level:
 	@for file in 6_final.odb 6_final.gds 6_final.v; do \
 	    test -f $(BUILD)/$$file || { echo "handoff: FAIL no $(BUILD)/$$file"; exit 1; }; \
@@ -59,7 +60,7 @@ handoff-level:
 	cp $(BUILD)/6_final.v $(HANDOFF_LEVEL)/$(DESIGN).v
 	BUILD=$(HANDOFF_WORK) REPORTS=$(HANDOFF_WORK) EXTRACT_INPUT=6_final $(OPENROAD) flow/extract.tcl \
 	    2>&1 | tee $(HANDOFF_LOGS)/$(DESIGN)_spef.log
-	mv $(HANDOFF_WORK)/6_final.spef $(HANDOFF_LEVEL)/$(DESIGN).spef
+	cp $(HANDOFF_WORK)/6_final.spef $(HANDOFF_LEVEL)/$(DESIGN).spef
 	BUILD=$(HANDOFF_WORK) REPORTS=$(HANDOFF_WORK) VIEW=abstract $(OPENROAD) flow/views.tcl \
 	    2>&1 | tee $(HANDOFF_LOGS)/$(DESIGN)_abstract.log
 	mv $(HANDOFF_WORK)/views/$(DESIGN).lef $(HANDOFF_LEVEL)/
