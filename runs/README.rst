@@ -323,3 +323,53 @@ the clock tree. Area is standard-cell area without taps.
      - none
      -
      -
+   * - `Repair of the converged route, trial <top_route_repair.rst>`_
+     - 0fd6cc6
+     - the top repair stage's repair on the route of run 9343ef1, 4
+       threads, stopped before the router; on its own estimates
+     - +0.1
+     - 0.0
+     - +2.0
+     -
+     -
+     -
+   * - `Top run of commit fbef1f6, clock tree <top_route_repair.rst>`_
+     - fbef1f6
+     - clock tree: skew 105.8 ps at SS (miss), insertion 630.0 ps at SS
+       (miss); on placement estimates
+     - -11.7
+     - -17.6
+     - -5.2
+     -
+     -
+     -
+   * - `Climbing trial L <top_route_repair.rst>`_
+     - fbef1f6
+     - clock tree with four climbing passes, before repair: skew 156.4 ps
+       at SS, rejected
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `Top run of commit fbef1f6, probe route <top_route_repair.rst>`_
+     - fbef1f6
+     - global route, one router pass (17,317 violations); its extraction
+     - -59.0
+     - -724.0
+     - -34.7
+     - none
+     - 17,317
+     -
+   * - `Top run of commit fbef1f6, final layout <top_route_repair.rst>`_
+     - fbef1f6
+     - repair, route from the guides converged (0 violations), fill, GDS;
+       whole sign-off run SIGNOFF FAIL, flat timing misses, scan shift
+       passes
+     - -42.8
+     - -478
+     - -29.3
+     - none
+     - 0 markers
+     - 8,058.1 (sign-off)

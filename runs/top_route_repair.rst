@@ -76,6 +76,15 @@ fbef1f6. Times are wall clock at 10 threads.
        hold +2.0 ps at FF; 1,528 cells added, resized or moved, 47,837
        wires taken off
 
+   * - Final route from the guides, no pass limit
+     - 67.5 min, peak 29.0 GB
+     - converged: 18,483, 2,029, 1,149, 28 and 0 violations in five
+       passes; 1.036 m of wire
+   * - Fill, final database and extraction (``6_final``), GDS
+     - 3 min and 2 min
+     - setup -64.6 ps at SS, hold +2.8 ps at SS and -29.3 ps at FF on the
+       final extraction, the partitions by their Liberty views
+
 Targets of the clock tree stage (``make LEVEL=rimu_axc TARGETS_STAGE=5_1_cts
 clocks targets floorplan-targets``): skew 105.8 ps at SS (miss, from
 antenna 0's merge registers at 482.6 ps to its word-arrived registers at
@@ -110,3 +119,106 @@ went from 22 to 29, 48 and 53 over the passes, since each move loads the
 net above and delays that net's other gates. Skew 156.4 ps at SS and 128.5
 ps at FF, insertion 678.7 ps at SS: worse than the committed two passes,
 and rejected.
+
+Checks of the final layout
+--------------------------
+
+``make signoff-checks RELEASE_THREADS=6 RELEASE_PARTITION_THREADS=3
+RELEASE_SIGNOFF_LEVELS=`` at commit 19ca6a6 (the checks alone, on the
+builds that exist, with the two sign-off runs left out and made by hand,
+below; its summary therefore lists them as not run):
+
+.. code-block:: text
+
+   PASS  scan rimu_ant              scan: PASS, both chains shift all 5536 flops
+   PASS  scan rimu_axc              scan: PASS, all 17 chains shift all 32095 flops, every partition chain on a top chain of its own
+   PASS  fourstate                  FOURSTATE PASS
+   FAIL  flat func ss               FAIL: 2 flat timing targets of rimu_axc missed in func at ss (exit status 2)
+   FAIL  flat func ff               FAIL: 1 flat timing targets of rimu_axc missed in func at ff (exit status 2)
+   FAIL  flat shift ss              FAIL: 1 flat timing targets of rimu_axc missed in shift at ss (exit status 2)
+   FAIL  flat shift ff              FAIL: 1 flat timing targets of rimu_axc missed in shift at ff (exit status 2)
+   PASS  targets rimu_ant           PASS: area targets of rimu_ant
+   PASS  clocks rimu_ant            PASS: clock targets of rimu_ant
+   PASS  floorplan-targets rimu_ant PASS: floorplan targets of rimu_ant
+   PASS  targets rimu_axc           PASS: area targets of rimu_axc
+   FAIL  clocks rimu_axc            FAIL: 5 clock targets of rimu_axc missed (exit status 2)
+   PASS  floorplan-targets rimu_axc PASS: floorplan targets of rimu_axc
+
+The scan shift simulation of the final top netlist (with the partition's
+final netlist in each copy) passes all 17 chains, the first pass on a
+routed top with 17 chains.
+
+Flat timing (both netlists, both extractions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS
+     - Hold WNS
+   * - func SS
+     - -55.6 ps (miss)
+     - -31.9 ps (miss)
+   * - func FF
+     - +173.5 ps
+     - -66.7 ps, TNS -3,562.4 ps (miss)
+   * - shift SS
+     - +457.6 ps
+     - -28.2 ps (miss)
+   * - shift FF
+     - +685.1 ps
+     - -66.7 ps (miss)
+
+The worst flat hold paths run from the receive inputs (``scan_in[13]``,
+``rx1_data[0]``, ``rx2_carrier[1]``) into the top's ingress registers of
+their antenna clock: launched at 112.5 ps of clock latency and captured
+at 212 to 230 ps, so that a path of 45 to 75 ps misses by up to 66.7 ps.
+Sign-off, which times the partitions by their views, gives -29.3 ps at FF
+on the writers' scan inputs instead; why flat timing takes the input
+reference 100 ps before the ingress registers' clock was not read.
+
+Own clock targets of ``6_final``: skew 114.4 ps at SS (from antenna 0's
+merge registers at 485.8 ps to its event-loss registers at 600.2 ps) and
+109.0 ps at FF, insertion 644.0 ps at SS (miss) and 458.0 ps at FF, bank
+offsets 32.7 ps off at SS and 20.3 ps at FF (misses, limit 20). Area and
+floorplan targets: hold buffers 4.08% of the cell area (4,508 buffers,
+328.6 um2), SLVT 12.23%, utilization 50.8%, widest plain channel 1.86 um.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/rimu_axc.toml -j 6 --record`` at commit 19ca6a6, about
+78 minutes:
+
+.. code-block:: text
+
+   FAIL  equiv        6 of 7 items passed, 85 s
+           fail pending/macros: nothing fails under the pending row rimu_axc:equiv:macros: remove the row
+   FAIL  rtl          6 of 8 items passed, 471 s
+   FAIL  lvs          7 of 8 items passed, 702 s
+           fail pending/shorts: nothing fails under the pending row rimu_axc:lvs:shorts: remove the row
+   OPEN  electrical   13 of 19 items passed, 2194 s
+           fail slew/func/SS: 285 pins over; worst _33179_/A 0.619 ns (at most 0.25), place13752/A 0.5575 ns (at most 0.25)
+   OPEN  slack        31 of 36 items passed, 2196 s
+           fail setup/func/SS: -0.04277 ns (at least 0), scan_in[3] to u_ant3/scan_in[0]; 33 of 22752 endpoints miss, by 0.478 ns in all
+           fail hold/func/TT: -0.016883 ns (at least 0), antenna[0].u_writer.pointer[1].base[7]$_DFF_P_/QN to antenna[0].u_writer.pointer[2].next_row[7]$_SDFFE_PN0P_/SI; 3 of 22654 endpoints miss, by 0.02402 ns in all
+           fail hold/func/FF: -0.029295 ns (at least 0), antenna[0].u_writer.pointer[1].base[7]$_DFF_P_/QN to antenna[0].u_writer.pointer[2].next_row[7]$_SDFFE_PN0P_/SI; 80 of 22654 endpoints miss, by 0.4645 ns in all
+   OPEN  clocks       38 of 40 items passed, 2738 s
+           fail slew/func/TT: 185.15 ps (at most 60), u_regport.request_data[2]$_DFF_P_/CLK; 47 of 9951 pins over
+   FAIL  drc          3 of 4 items passed, 3179 s
+           fail pending/rule/*: nothing fails under the pending row rimu_axc:drc:rule/*: remove the row
+   FAIL  routing      6 of 7 items passed, 3530 s
+   FAIL  ir           1 of 2 items passed, 3782 s
+           fail drop/VDD: 1.7027 % (at most 1.5), 11.9 mV at clkbuf_leaf_59_clk_core (533.088, 87.21)
+   FAIL  levels       1 of 2 items passed, 0 s
+   SIGNOFF FAIL rimu_axc (not signed off): 19 passed; failed: equiv, rtl, routing, ir, drc, lvs, levels; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check but ir that failed did so only on a pending row with nothing
+left under it: equiv and rtl pass every other item on the final netlist
+with the partitions' own scan ports, lvs finds no short, the routing check and the
+DRC deck (on 276 of 1,380 windows, as it samples) find nothing, and levels
+reads the partition's whole run. Those rows were removed (commit
+225be15). IR drop is a new miss (1.70% on VDD at a clock leaf buffer; the
+earlier top of 65617ec dropped 0.89% with its slower tree); it is listed.
+Bench, coverage, mutants, gatesim, crossings, placement, power (168.75 mW),
+grid, macros, sdc, constrained, exceptions and goals pass.
