@@ -173,7 +173,9 @@ or run that covers it.
        19932a5) the partition at 58% reads 42.2 ps and 34.2 ps (partition
        at 58% record); the top run of commit 9343ef1 reads 73.3 ps at SS
        and 75.6 ps at FF after its clock tree (record of the top clock tree
-       on fast buffers)
+       on fast buffers); the routed top of run fbef1f6 reads 114.4 ps at
+       SS and 109.0 ps at FF (misses; record of the top probe route,
+       repair and final route)
    * - F2
      - The banks are fed ahead of the free registers for their 50 ps of
        hold, an offset that no schedule listed.
@@ -183,7 +185,10 @@ or run that covers it.
      - clock targets record: the banks lie within 14.4 ps (SS) and 7.7 ps
        (FF) of the schedule on the routed top of flow commit 65617ec, and
        within 17.7 ps and 13.7 ps after the clock tree of the top run of
-       commit 9343ef1 (record of the top clock tree on fast buffers)
+       commit 9343ef1 (record of the top clock tree on fast buffers); the
+       routed top of run fbef1f6 has them 32.7 ps (SS) and 20.3 ps (FF)
+       off, misses of the 20 ps tolerance (record of the top probe route,
+       repair and final route)
    * - F3
      - One partition insertion figure (223 ps) was added at both corners,
        where the partition's worst arrival is 241.6 ps at SS and 139.2 ps
@@ -210,7 +215,11 @@ or run that covers it.
        default chain (5_4_repair, ``make repair``), and it routes nothing
        when it changes no cell.
      - partition at 58% record: the stage repaired 6 slew misses and 2
-       hold endpoints and routed clean, and the final layout came from it
+       hold endpoints and routed clean, and the final layout came from it;
+       at the top the stage repairs a one-pass probe route and routes the
+       whole top again, and the final layout of run fbef1f6 came from it
+       (915 slew and 401 hold buffers, route converged; record of the top
+       probe route, repair and final route)
    * - F6
      - The top had about twice its planned cells with no account of where
        they sit.
