@@ -169,3 +169,20 @@ Not run
   failed as not run.
 * The read-back of the shift-mode SDC. Only the functional one is read
   back.
+
+Partition hand-off on the signed-off partition
+----------------------------------------------
+
+``make LEVEL=rimu_ant PARTITION_BUILD=build/rimu_ant THREADS=4
+handoff-level`` on the partition of commit 6c954be first stopped at its
+first Liberty: the target had moved the extracted SPEF out of the work
+folder, and the partition's view script, which reads it there since it
+times the final extraction, found none (``views: no parasitics``). With a
+copy instead (commit fbef1f6) the target passed, and ``handoff-readback``
+passed both steps. The abstract and the three Liberty files equal the
+views in ``build/rimu_ant/views`` byte for byte. The netlist read-back
+gives +126.9 ps setup at SS and +2.0 ps hold at FF, sign-off's figures.
+The model step, which times the Liberty model as a cell of its own in a
+wrapper with the partition's functional constraints, reads -35.3 ps of
+hold at FF; it shows that the views load and time, and judges no slack.
+The top's hand-off has not been run on the routed top of run fbef1f6.
