@@ -222,3 +222,17 @@ reads the partition's whole run. Those rows were removed (commit
 earlier top of 65617ec dropped 0.89% with its slower tree); it is listed.
 Bench, coverage, mutants, gatesim, crossings, placement, power (168.75 mW),
 grid, macros, sdc, constrained, exceptions and goals pass.
+
+A second repair round, trial
+----------------------------
+
+The top repair stage's script was run once more on the final route, in a
+build folder of its own (its input a copy of ``5_4_repair.odb`` with the
+final extraction, ``6_final.spef``), at 3 threads for the repair and 8 for
+the route. On the final route it found 215 slew nets (119 buffers, 8
+resized cells) and 113 hold endpoints (117 buffers), and reached +1.2 ps
+setup at SS and +2.0 ps hold at FF on its own estimates, with 253 cells
+added, resized or moved. Its route from the guides left 18,441 violations
+after the first pass, as the full routes did; it was then stopped, since
+with the whole sign-off run beside it the machine had 3 GB of its 47 GB
+left. Whether a second round closes the top is open.
