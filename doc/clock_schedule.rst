@@ -57,8 +57,8 @@ offset counts from the mean arrival of its level's own registers, and
      - Paths served
    * - ``banks``
      - ``clk`` of ``u_bank[0].u_ram`` to ``u_bank[15].u_ram``
-     - -45.0, measured -59.4 to -33.8
-     - -25.0, measured -32.7 to -17.4
+     - -45.0, measured -55.3 to -12.3
+     - -25.0, measured -41.6 to -4.7
      - hold from the writers' registers into the banks' ``ce_in``,
        ``we_in``, ``addr_in`` and ``wd_in``
 
@@ -67,8 +67,10 @@ gives every path from a writer's register into it that much more hold and
 takes the same from its setup, while the read data (``rd_out``) into the
 writer's merge registers gains it in setup. The tree stage aims each bank
 30 ps ahead of the free registers at SS on placement estimates. The
-measured range is that of the routed top (see below), which stays within
-14.4 ps of the schedule at SS and 7.7 ps at FF against the 20 ps tolerance.
+measured range is that of the routed top of run fbef1f6 (``make clocks``
+on its final layout), 32.7 ps off the schedule at SS and 20.3 ps at FF:
+both miss the 20 ps tolerance. The earlier routed top of flow commit
+65617ec stayed within 14.4 ps and 7.7 ps.
 
 The partition clock pins are not sinks themselves. They are clocked ahead
 of the top's registers by the partition's own mean register arrival, so
