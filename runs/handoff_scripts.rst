@@ -185,4 +185,12 @@ gives +126.9 ps setup at SS and +2.0 ps hold at FF, sign-off's figures.
 The model step, which times the Liberty model as a cell of its own in a
 wrapper with the partition's functional constraints, reads -35.3 ps of
 hold at FF; it shows that the views load and time, and judges no slack.
-The top's hand-off has not been run on the routed top of run fbef1f6.
+Then ``make THREADS=4 handoff`` at commit 7f2c917 wrote and read back
+both levels, the top from the routed top of run fbef1f6 (record of the top
+probe route, repair and final route), in 17 minutes beside a sign-off run:
+``handoff: PASS, every view written and read back into build/handoff``.
+The top's netlist read-back, with its SPEF and the written SDC, gives
+-42.7 ps setup at SS, -16.9 ps hold at TT and -29.3 ps hold at FF, the
+figures of that layout's whole sign-off run; its Liberty model, as a cell
+in a wrapper, loads and times at all three corners (431 pins). The views
+were not committed.
