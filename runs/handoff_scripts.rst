@@ -187,7 +187,7 @@ wrapper with the partition's functional constraints, reads -35.3 ps of
 hold at FF; it shows that the views load and time, and judges no slack.
 Then ``make THREADS=4 handoff`` at commit 7f2c917 wrote and read back
 both levels, the top from the routed top of run fbef1f6 (record of the top
-probe route, repair and final route), in 17 minutes beside a sign-off run:
+probe route, repair and final route), in 28 minutes beside a sign-off run:
 ``handoff: PASS, every view written and read back into build/handoff``.
 The top's netlist read-back, with its SPEF and the written SDC, gives
 -42.7 ps setup at SS, -16.9 ps hold at TT and -29.3 ps hold at FF, the
