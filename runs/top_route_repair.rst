@@ -223,6 +223,14 @@ earlier top of 65617ec dropped 0.89% with its slower tree); it is listed.
 Bench, coverage, mutants, gatesim, crossings, placement, power (168.75 mW),
 grid, macros, sdc, constrained, exceptions and goals pass.
 
+A second whole run, ``signoff run signoff/rimu_axc.toml -j 5`` at commit
+225be15 with those pending rows, on the same layout (about 80 minutes
+beside other runs):
+
+.. code-block:: text
+
+   SIGNOFF OPEN rimu_axc (not signed off): 26 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
 A second repair round, trial
 ----------------------------
 

@@ -19,9 +19,10 @@ the same verdict and figures, as did a second rebuild at commit 6c954be
 (SIGNOFF PASS, 28 passed). The top `rimu_axc` is routed around that
 partition to zero router violations (top run of commit fbef1f6, record of
 the top probe route, repair and final route), and its whole sign-off run
-gives SIGNOFF FAIL: setup -42.8 ps at SS, hold -29.3 ps at FF, 285 slew
-pins, clock slew at TT on 47 pins and IR drop 1.70% on VDD miss; every
-other check passes, and the misses stand in signoff/pending. The project
+gives SIGNOFF OPEN (26 passed, commit 225be15): setup -42.8 ps at SS, hold
+-29.3 ps at FF, 285 slew pins, clock slew at TT on 47 pins and IR drop
+1.70% on VDD miss, and stand in signoff/pending; every other check
+passes. The project
 needs the machine's `signoff`
 command; only its SIGNOFF PASS counts as signed off.
 
