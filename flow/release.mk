@@ -1,14 +1,17 @@
 # Release build, checks and hand-off of both levels
 
 # Thread counts of the release's builds and checks
-RELEASE_THREADS ?= 12
+RELEASE_THREADS ?= 10
 RELEASE_PARTITION_THREADS ?= 6
+# Thread count of the checks that run beside a build or a sign-off run
+RELEASE_CHECK_THREADS ?= 4
 # Levels whose whole sign-off run the checks make; a level left out is
 # reported as not run and fails the release
 RELEASE_SIGNOFF_LEVELS ?= rimu_ant rimu_axc
 RELEASE_OUT := $(BUILD_ROOT)/release
 RELEASE_SETTINGS = BUILD_ROOT='$(BUILD_ROOT)' RELEASE_OUT='$(RELEASE_OUT)' \
     RELEASE_THREADS='$(RELEASE_THREADS)' RELEASE_PARTITION_THREADS='$(RELEASE_PARTITION_THREADS)' \
+    RELEASE_CHECK_THREADS='$(RELEASE_CHECK_THREADS)' \
     RELEASE_SIGNOFF_LEVELS='$(RELEASE_SIGNOFF_LEVELS)' MAKE='$(MAKE)'
 
 .PHONY: signoff signoff-checks

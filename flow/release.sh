@@ -4,7 +4,7 @@ set -uo pipefail
 
 root=${BUILD_ROOT:-build}
 out=${RELEASE_OUT:-$root/release}
-top_threads=${RELEASE_THREADS:-12}
+top_threads=${RELEASE_THREADS:-10}
 partition_threads=${RELEASE_PARTITION_THREADS:-6}
 signoff_levels=" ${RELEASE_SIGNOFF_LEVELS-rimu_ant rimu_axc} "
 build=${RELEASE_BUILD:-0}
@@ -14,15 +14,23 @@ top=$root/rimu_axc
 rows=()
 failures=0
 
-rm -rf "$out/logs"
-mkdir -p "$out/logs"
+check_threads=${RELEASE_CHECK_THREADS:-4}
+rm -rf "$out/logs" "$out/rows"
+mkdir -p "$out/logs" "$out/rows"
 echo "release: build root $root, commit $(git rev-parse --short HEAD)," \
-    "$top_threads threads at the top and $partition_threads at the partition"
+    "$top_threads threads at the top, $partition_threads at the partition" \
+    "and $check_threads for the checks that run beside a build or a sign-off run"
+
+# Every check in the order of the summary. Checks run in groups side by
+# side, so each writes its row to a file of its own.
+names=("build rimu_ant" "build rimu_axc" "fourstate" "scan rimu_ant"
+    "targets rimu_ant" "clocks rimu_ant" "floorplan-targets rimu_ant" "signoff rimu_ant"
+    "scan rimu_axc" "flat func ss" "flat func ff" "flat shift ss" "flat shift ff"
+    "targets rimu_axc" "clocks rimu_axc" "floorplan-targets rimu_axc" "signoff rimu_axc")
 
 # Record one verdict, print it and keep it for the summary
 verdict() {
-    rows+=("$(printf '%-5s %-26s %s' "$1" "$2" "$3")")
-    [ "$1" = PASS ] || failures=$((failures + 1))
+    printf '%-5s %-26s %s\n' "$1" "$2" "$3" > "$out/rows/${2// /_}.row"
     echo "release: $1 $2: $3"
 }
 
@@ -52,63 +60,45 @@ check() {
 top_views="PARTITION_BUILD=$partition BLOCK_LEFS=$partition/views/rimu_ant.lef
     BLOCK_LIBS_SS=$partition/views/rimu_ant_ss.lib BLOCK_LIBS_FF=$partition/views/rimu_ant_ff.lib"
 
-# Build the partition with its views, then the top on them. The sign-off
-# configurations read build/, so the release is built only there.
-if [ "$build" = 1 ]; then
-    if [ "$root" != build ]; then
-        verdict FAIL "build" "the sign-off configurations read build/, not $root"
-    else
-        check "build rimu_ant" '^release-build: PASS' 'release-build|Error|ERROR' bash -c \
-            "$make LEVEL=rimu_ant THREADS=$partition_threads gds views &&
-             test -s $partition/6_final.gds && test -s $partition/views/rimu_ant_ff.lib &&
-             echo 'release-build: PASS rimu_ant 6_final.gds and views written'"
-        check "build rimu_axc" '^release-build: PASS' 'release-build|Error|ERROR' bash -c \
-            "$make LEVEL=rimu_axc THREADS=$top_threads gds &&
-             test -s $top/6_final.gds &&
-             echo 'release-build: PASS rimu_axc 6_final.gds written'"
-    fi
-fi
-
-# Scan shift through every chain of both final netlists
-check "scan rimu_ant" '^scan: PASS' '^scan: (PASS|FAIL)' \
-    env NETLIST="$partition/6_final.v" WORK="$out/scan_rimu_ant" bash tests/scan/run.sh rimu_ant
-check "scan rimu_axc" '^scan: PASS' '^scan: (PASS|FAIL)' \
-    env NETLIST="$top/6_final.v" PARTITION_NETLIST="$partition/6_final.v" WORK="$out/scan_rimu_axc" \
-    bash tests/scan/run.sh rimu_axc
-
-# Four-state simulation after reset
-check "fourstate" '^FOURSTATE PASS' 'FOURSTATE (PASS|FAIL)' \
-    env BUILD="$PWD/$out/fourstate" bash tests/fourstate/run.sh
-
-# Flat timing of the top in both modes at SS and FF
-for mode in func shift; do
-    for corner in ss ff; do
-        check "flat $mode $corner" '^PASS: flat timing' '^(PASS|FAIL):' \
-            $make LEVEL=rimu_axc BUILD_ROOT="$root" THREADS="$top_threads" $top_views flat \
-            MODE=$mode CORNER=$corner FLAT_TOP_NETLIST="$top/6_final.v" FLAT_PARTITION_NETLIST="$partition/6_final.v" \
-            FLAT_TOP_SPEF="$top/6_final.spef" FLAT_PARTITION_SPEF="$partition/6_final.spef" \
-            FLAT_REPORT="$top/reports/flat_${mode}_$corner.rpt"
-    done
-done
-
-# Area, clock and floorplan targets of each level's final layout
-for level in rimu_ant rimu_axc; do
-    if [ $level = rimu_ant ]; then
-        settings="THREADS=$partition_threads PARTITION_BUILD=$partition"
-    else
-        settings="THREADS=$top_threads $top_views"
-    fi
+# Each group of checks of one level
+partition_checks() {
+    local threads=$1
+    check "scan rimu_ant" '^scan: PASS' '^scan: (PASS|FAIL)' \
+        env NETLIST="$partition/6_final.v" WORK="$out/scan_rimu_ant" bash tests/scan/run.sh rimu_ant
+    # Area, clock and floorplan targets of the final layout
     for target in targets clocks floorplan-targets; do
-        check "$target $level" '^PASS: (area|clock|floorplan) targets' '^(PASS|FAIL):' \
-            $make LEVEL=$level BUILD_ROOT="$root" $settings TARGETS_STAGE=6_final $target
+        check "$target rimu_ant" '^PASS: (area|clock|floorplan) targets' '^(PASS|FAIL):' \
+            $make LEVEL=rimu_ant BUILD_ROOT="$root" THREADS=$check_threads PARTITION_BUILD=$partition \
+            TARGETS_STAGE=6_final $target
     done
-done
+    whole_signoff rimu_ant "$threads"
+}
 
-# Whole sign-off runs, the partition first, since the top's levels check
-# reads the partition's report. Each run records its figures in
-# runs/signoff.csv.
-for level in rimu_ant rimu_axc; do
-    if [ $level = rimu_ant ]; then threads=$partition_threads; else threads=$top_threads; fi
+top_checks() {
+    check "scan rimu_axc" '^scan: PASS' '^scan: (PASS|FAIL)' \
+        env NETLIST="$top/6_final.v" PARTITION_NETLIST="$partition/6_final.v" WORK="$out/scan_rimu_axc" \
+        bash tests/scan/run.sh rimu_axc
+    # Flat timing of the top in both modes at SS and FF
+    for mode in func shift; do
+        for corner in ss ff; do
+            check "flat $mode $corner" '^PASS: flat timing' '^(PASS|FAIL):' \
+                $make LEVEL=rimu_axc BUILD_ROOT="$root" THREADS="$check_threads" $top_views flat \
+                MODE=$mode CORNER=$corner FLAT_TOP_NETLIST="$top/6_final.v" FLAT_PARTITION_NETLIST="$partition/6_final.v" \
+                FLAT_TOP_SPEF="$top/6_final.spef" FLAT_PARTITION_SPEF="$partition/6_final.spef" \
+                FLAT_REPORT="$top/reports/flat_${mode}_$corner.rpt"
+        done
+    done
+    for target in targets clocks floorplan-targets; do
+        check "$target rimu_axc" '^PASS: (area|clock|floorplan) targets' '^(PASS|FAIL):' \
+            $make LEVEL=rimu_axc BUILD_ROOT="$root" THREADS=$check_threads $top_views \
+            TARGETS_STAGE=6_final $target
+    done
+}
+
+# Whole sign-off run of one level; each records its figures in
+# runs/signoff.csv
+whole_signoff() {
+    local level=$1 threads=$2
     if [[ "$signoff_levels" != *" $level "* ]]; then
         verdict FAIL "signoff $level" "not run (RELEASE_SIGNOFF_LEVELS=${signoff_levels# })"
     elif [ "$root" != build ]; then
@@ -117,16 +107,68 @@ for level in rimu_ant rimu_axc; do
         check "signoff $level" '^SIGNOFF PASS' '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' \
             signoff run signoff/$level.toml -j "$threads" --record --out build/signoff/$level
     fi
-done
+}
+
+# The four-state simulation reads the RTL alone and runs beside the builds
+check "fourstate" '^FOURSTATE PASS' 'FOURSTATE (PASS|FAIL)' \
+    env BUILD="$PWD/$out/fourstate" bash tests/fourstate/run.sh &
+fourstate_job=$!
+
+# Build the partition with its views, then the top on them while the
+# partition's checks run. The sign-off configurations read build/, so the
+# release is built only there.
+if [ "$build" = 1 ] && [ "$root" != build ]; then
+    verdict FAIL "build rimu_ant" "the sign-off configurations read build/, not $root"
+    verdict FAIL "build rimu_axc" "the sign-off configurations read build/, not $root"
+    partition_checks $check_threads &
+    partition_job=$!
+elif [ "$build" = 1 ]; then
+    check "build rimu_ant" '^release-build: PASS' 'release-build|Error|ERROR' bash -c \
+        "$make LEVEL=rimu_ant THREADS=$partition_threads gds views &&
+         test -s $partition/6_final.gds && test -s $partition/views/rimu_ant_ff.lib &&
+         echo 'release-build: PASS rimu_ant 6_final.gds and views written'"
+    partition_checks $check_threads &
+    partition_job=$!
+    check "build rimu_axc" '^release-build: PASS' 'release-build|Error|ERROR' bash -c \
+        "$make LEVEL=rimu_axc THREADS=$top_threads gds &&
+         test -s $top/6_final.gds &&
+         echo 'release-build: PASS rimu_axc 6_final.gds written'"
+else
+    partition_checks $partition_threads &
+    partition_job=$!
+fi
+
+# The top's levels check reads the partition's sign-off report, so the top's
+# sign-off run starts once the partition's checks end; the top's own checks
+# run beside it
+wait $partition_job
+whole_signoff rimu_axc $top_threads &
+top_signoff_job=$!
+top_checks
+wait $top_signoff_job
+wait $fourstate_job
 
 # Summary
 {
     echo "Release checks, build root $root, commit $(git rev-parse --short HEAD)"
-    printf '%s\n' "${rows[@]}"
+    failures=0
+    for name in "${names[@]}"; do
+        row=$out/rows/${name// /_}.row
+        if [ "$build" != 1 ] && [[ "$name" == build* ]]; then
+            continue
+        elif [ -s "$row" ]; then
+            cat "$row"
+            grep -q '^PASS' "$row" || failures=$((failures + 1))
+        else
+            printf '%-5s %-26s %s\n' FAIL "$name" "no verdict: the check did not end"
+            failures=$((failures + 1))
+        fi
+    done
     if [ $failures -eq 0 ]; then
-        echo "release: PASS, all ${#rows[@]} checks passed"
+        echo "release: PASS, every check passed"
     else
-        echo "release: FAIL, $failures of ${#rows[@]} checks failed"
+        echo "release: FAIL, $failures checks failed or did not end"
     fi
+    [ $failures -eq 0 ]
 } | tee "$out/summary.txt"
-[ $failures -eq 0 ]
+exit "${PIPESTATUS[0]}"

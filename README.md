@@ -150,7 +150,7 @@ levels. It takes about 20 minutes on 15 cores.
 | `make LEVEL=rimu_axc place` | top level through placement in `build/rimu_axc/` |
 | `make LEVEL=rimu_axc cts` | the top's trunk, register tree, bank feeds, clock gate delays and level balancing (see the clock schedule) |
 | `make handoff` | GDS, abstract, Liberty at ss, tt and ff, netlist, SPEF and both modes' SDC of each level into `build/handoff/`, each view read back |
-| `make signoff` | every level rebuilt from a clean checkout, then every whole sign-off run and every own check, with one verdict each (hours; not in CI) |
+| `make signoff` | every level rebuilt from a clean checkout (top at 10 threads, partition at 6), then every whole sign-off run and every own check, with one verdict each; the partition's checks run beside the top's build and the top's own checks beside its sign-off run, at 4 threads (hours; not in CI) |
 | `make signoff-checks` | the checking part of `make signoff` on builds that exist |
 | `make LEVEL=rimu_axc ROUTE_PASSES=N route` | the top's probe route of N router passes (1 by default, 0 for no limit); its repair stage routes the whole top again with no limit |
 | `make LEVEL=... BUILD_ROOT=DIR ...` | the stages in a folder of their own under DIR, for a trial |
