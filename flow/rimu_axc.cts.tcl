@@ -209,6 +209,12 @@ read_sdc constraints/$design.func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 
+# Repair the tree's clock slew (see repair_clock_slew) ahead of the second
+# alignment, which then takes up the arrivals that it moves. The limit is
+# sign-off's 60 ps at TT, taken at SS on the placement's estimate.
+set clock_slew_limit 60.0
+repair_clock_slew $clock_slew_limit 1
+
 # Align the clock gates again, padding the early ones and moving the late
 # ones up their tree. The trunk's balancing and repair_design's buffers on
 # long gated clock nets move whole gated branches after the first padding:
@@ -220,6 +226,10 @@ set register_target [mean_arrival [gated_registers clk_core] clk_core ss]
 pad_free clk_core $register_target
 pad_gates clk_core 1
 trim_banks $banks [expr {$register_target - $bank_lead}]
+
+# The second alignment's delay buffers drive whole leaves again: give a
+# driver that misses the slew limit a stronger size
+repair_clock_slew $clock_slew_limit 0
 
 # Legalize the tree's cells and hold them in place, so that the hold
 # buffers, which crowd the bank channels, do not push the trimmed leaves

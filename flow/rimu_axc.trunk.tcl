@@ -556,3 +556,154 @@ proc pad_gates {clock {climb 0}} {
             $clock $pass $added $late $climbed]
     }
 }
+
+# Repair the clock slew at the registers. Sign-off limits the slew at each
+# register's and bank's clock pin to 60 ps at TT; the routed top of flow
+# commit fbef1f6 had 47 pins over it (185 ps at u_regport.request_data[2]).
+# A reading of that layout at SS put the registers over it at the far ends
+# of clk_reg leaves (8 registers over 74 x 64 um behind one BUFx16f) and of
+# the padding's BUFx4f chains, whose last buffer drives a free register leaf
+# of up to 108 um. Each net whose worst register or bank clock pin misses
+# the limit at SS on the placement's estimate gets a stronger driver, up to
+# the tree's BUFx16f. With split set, the registers of a net that BUFx16f
+# still misses are cut in two by their places (two-means), and the group
+# farther from the driver moves behind a BUFx16f of its own at its centre;
+# a group can be cut again in a later round. Clock gates, buffers and
+# partition pins stay on their net: in a clock tree trial that moved them
+# too, the gates behind the new buffers came late and the skew rose from
+# 106 to 219 ps at SS. The trunk is left as built.
+proc clock_register_loads {loads} {
+    set registers {}
+    foreach iterm $loads {
+        set master [[$iterm getInst] getMaster]
+        set name [$master getName]
+        if {[string match BUF* $name] || [string match *INV* $name] || [string match ICG* $name]} continue
+        if {[$master getName] eq "rimu_ant"} continue
+        lappend registers $iterm
+    }
+    return $registers
+}
+
+proc clock_load_slew {loads} {
+    set worst 0.0
+    foreach iterm $loads {
+        set worst [expr {max($worst, [get_property [get_pins [iterm_name $iterm]] slew_max])}]
+    }
+    return $worst
+}
+
+proc repair_clock_slew {limit split} {
+    global trunk_master trunk_cells
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set sizes {BUFx2 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+    set upsized 0
+    set added 0
+    for {set round 1} {$round <= 6} {incr round} {
+        estimate_parasitics -placement
+        set changed 0
+        set over 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            set driver NULL
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } else {
+                    lappend loads $iterm
+                }
+            }
+            if {$driver eq "NULL" || $driver in $trunk_cells} continue
+            set name [[$driver getMaster] getName]
+            if {![string match BUF* $name]} continue
+            set registers [clock_register_loads $loads]
+            if {![llength $registers] || [clock_load_slew $registers] <= $limit} continue
+            incr over
+            # A stronger buffer of the same threshold first
+            set at [lsearch $sizes [lindex [split $name _] 0]]
+            if {$at >= 0 && $at < [llength $sizes] - 1} {
+                set vt [lindex [split $name _] end]
+                set stronger [$db findMaster [lindex $sizes [expr {$at + 1}]]_ASAP7_75t_$vt]
+                if {$stronger ne "NULL"} {
+                    $driver swapMaster $stronger
+                    incr upsized
+                    incr changed
+                    continue
+                }
+            }
+            if {!$split || [llength $registers] < 2} continue
+            # Two-means on the registers' places, seeded by the two
+            # registers farthest apart along the net's longer side
+            set points {}
+            foreach iterm $registers {
+                lassign [$iterm getAvgXY] ok x y
+                lappend points [list $x $y $iterm]
+            }
+            set box [$net getTermBBox]
+            set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+            set sorted [lsort -integer -index $axis $points]
+            set centres [list [lrange [lindex $sorted 0] 0 1] [lrange [lindex $sorted end] 0 1]]
+            for {set step 0} {$step < 8} {incr step} {
+                set groups {{} {}}
+                foreach point $points {
+                    lassign $point x y
+                    set best 0
+                    set best_d -1
+                    foreach c $centres index {0 1} {
+                        lassign $c cx cy
+                        set d [expr {abs($x - $cx) + abs($y - $cy)}]
+                        if {$best_d < 0 || $d < $best_d} {
+                            set best $index
+                            set best_d $d
+                        }
+                    }
+                    lset groups $best [concat [lindex $groups $best] [list $point]]
+                }
+                set centres {}
+                foreach group $groups {
+                    set sx 0
+                    set sy 0
+                    foreach point $group {
+                        incr sx [lindex $point 0]
+                        incr sy [lindex $point 1]
+                    }
+                    set n [expr {max([llength $group], 1)}]
+                    lappend centres [list [expr {$sx / $n}] [expr {$sy / $n}]]
+                }
+            }
+            # Buffer the group whose centre lies farther from the driver
+            lassign [$driver getLocation] dx dy
+            set far -1
+            set far_d -1
+            foreach c $centres index {0 1} {
+                lassign $c cx cy
+                set d [expr {abs($dx - $cx) + abs($dy - $cy)}]
+                if {$d > $far_d && [llength [lindex $groups $index]]} {
+                    set far $index
+                    set far_d $d
+                }
+            }
+            set group [lindex $groups $far]
+            if {[llength $group] == [llength $registers] && [llength $registers] == [llength $loads]} continue
+            incr added
+            set buffer [odb::dbInst_create $block $trunk_master clock_slew_buffer$added]
+            lassign [lindex $centres $far] cx cy
+            place_on_row $buffer [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]
+            $buffer setPlacementStatus PLACED
+            set output [odb::dbNet_create $block clock_slew_net$added]
+            $output setSigType CLOCK
+            foreach point $group {
+                set iterm [lindex $point 2]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            incr changed
+        }
+        puts [format "clock slew: round %d, %d clock nets with registers over %.0f ps at SS, %d drivers upsized and %d buffers added so far" \
+            $round $over $limit $upsized $added]
+        if {$changed == 0} break
+    }
+}
