@@ -374,7 +374,7 @@ the clock tree. Area is standard-cell area without taps.
      - 0 markers
      - 8,058.1 (sign-off)
    * - `Top power grid trial <top_power_grid.rst>`_
-     - cf35859
+     - 73d32cd
      - the routed layout of run fbef1f6 with its own grid and with M5
        straps at 5.04 um: IR drop on VDD 1.70% and 0.89%, VSS 1.37% and
        0.93% (own OpenROAD analysis)
@@ -385,7 +385,7 @@ the clock tree. Area is standard-cell area without taps.
      -
      -
    * - `Clock slew trials G0 to G3 <top_clock_slew.rst>`_
-     - cf35859
+     - 3c43e97 (G3)
      - clock tree on one placement with the new grid; register clock pins
        over 60 ps at SS on the estimate: 110 without repair, 7 with the
        flow's repair (G3), skew 105.8 and 110.4 ps at SS; G1 rejected

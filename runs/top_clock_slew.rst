@@ -42,9 +42,10 @@ the buffers and the partitions' pins stay on their nets.
 Trials
 ------
 
-Each trial runs the clock tree stage on the same placement at the flow of
-commit cf35859 with the top's new power grid (top power grid record) and
-the named ``repair_clock_slew``; G0 leaves it out. Figures on the
+Each trial runs the clock tree stage on the same placement with the top's
+new power grid (top power grid record): G3 with the flow's scripts of
+commit 3c43e97, G1 and G2 with the earlier forms of ``repair_clock_slew``
+that the table describes, and G0 without it. Figures on the
 placement's estimate after the stage: slack and hold buffers from the
 stage's log, skew and insertion from the clock target script (``make
 clocks TARGETS_STAGE=5_1_cts``), pins over 60 ps at SS from
