@@ -9,6 +9,26 @@ from both netlists. The ports and registers are specified in the interface
 document (Rimu-AXC interface), and the structure and margins in the
 specification (Rimu-AXC specification).
 
+The design is not signed off. The partition passes its whole sign-off run,
+and the top's whole sign-off run is OPEN on setup, hold, slew, clock slew
+and IR drop (Open misses). Every figure in this guide is measured on the
+present layouts of both levels:
+
+* The partition at its 58% outline (partition at 58% record, commit
+  d417733), rebuilt with the same layout at commit 6c954be. Its whole
+  sign-off run gives SIGNOFF PASS with 28 checks passed.
+* Run fbef1f6, the top routed by the flow of commit fbef1f6 around the
+  views of that partition (record of the top probe route, repair and final
+  route). Its whole sign-off run, with the checks' configuration of commit
+  225be15, gives SIGNOFF OPEN with 26 checks passed.
+
+The flow has changed the top twice since run fbef1f6. The top now builds
+its own core grid with M5 straps at a 5.04 um pitch (top power grid
+record, commit 73d32cd), and its clock tree stage repairs clock slew at the
+register clock pins (top clock slew record, commit 3c43e97). No routed
+layout has either change yet, so the figures below are those of run
+fbef1f6's layout, and the next top run will replace them.
+
 Every view is written by ``make handoff`` from each level's final layout
 into ``build/handoff/rimu_ant/`` and ``build/handoff/rimu_axc/``, and read
 back before the target passes (Hand-off views below). ``make signoff``
@@ -20,47 +40,49 @@ Outline and pins
 Top level
 ~~~~~~~~~
 
-The top's outline is being redesigned. The figures below are those of its
-current layout (top routing record, layout on the routed partition's views,
-flow commit 65617ec), and the hand-off of the next layout replaces them.
-
-.. list-table::
+.. list-table:: Top outline, run fbef1f6
    :header-rows: 1
 
    * - Item
-     - Current layout
+     - Value
    * - Die
-     - 888.948 x 145.800 um
+     - 913.140 x 145.800 um (133,135.8 um2)
    * - Core
-     - 884.628 x 141.480 um, 2.16 um from the die edge
+     - 908.820 x 141.480 um, 2.16 um from the die edge on every side
    * - Routing layers
      - M2 to M7
    * - Signal pins
-     - M5 on the north and south edges, M4 on the west edge, none on the
-       east edge
+     - 431, on M5 on the north and south edges and on M4 on the west edge,
+       none on the east edge
    * - Supply pins
-     - ``VDD`` and ``VSS`` on M7
+     - ``VDD`` (84 shapes) and ``VSS`` (85 shapes) on M7, each 0.544 um
+       wide at a 10.8 um pitch over the core's height
 
-.. list-table:: Top pins in the current layout
+.. list-table:: Top pins, run fbef1f6
    :header-rows: 1
 
    * - Edge
-     - Ports
-     - Position (um from the die's lower left corner)
+     - Ports, from west to east or from south to north
+     - Position of the pin centres (um from the die's lower left corner)
    * - south
      - ``rst_rxN_n``, ``rxN_data``, ``clk_rxN``, ``rxN_carrier``,
-       ``rxN_valid`` of antenna N
-     - directly below the partition pins that they feed; ``clk_rx0`` to
-       ``clk_rx3`` at x = 85.980, 301.548, 608.700 and 824.268
+       ``rxN_valid`` of antenna N, with ``rxN_data`` split around
+       ``clk_rxN``
+     - x = 61.452 to 109.452 (antenna 0), 283.068 to 331.068 (1), 596.268
+       to 644.268 (2) and 817.884 to 865.884 (3), each pin directly below
+       the partition pin that it feeds
+   * - south
+     - ``clk_rx0`` to ``clk_rx3``
+     - x = 89.196, 310.812, 624.012 and 845.628
    * - north
      - ``rst_core_n``, ``frm_strobe``, ``frm_time``
-     - x = 425.820 to 452.748
+     - x = 437.916 to 464.844
    * - north
      - ``clk_core``
-     - x = 455.244, the centre between slices 1 and 2
+     - x = 467.340, between slices 1 and 2
    * - north
      - ``fft_ready``, ``fft_valid``, ``fft_sos``, ``fft_tag``, ``fft_data``
-     - x = 457.644 to 564.876
+     - x = 469.740 to 576.972
    * - west
      - ``rst_reg_n``
      - y = 8.748
@@ -74,94 +96,130 @@ flow commit 65617ec), and the hand-off of the next layout replaces them.
      - ``reg_ack``, ``reg_rdata``
      - y = 77.820 to 113.196
    * - west
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - y = 117.228 to 139.404
+     - ``scan_en``, ``test_mode``
+     - y = 116.988 and 117.612
+   * - west
+     - ``scan_in[0]`` to ``scan_in[16]``, then ``scan_out[0]`` to
+       ``scan_out[16]``
+     - y = 118.284 to 128.652 and 129.276 to 139.644
 
 Partition
 ~~~~~~~~~
 
-The partition's floorplan is now a fixed outline: a die of 130.032 x
-66.150 um and a core of 127.872 x 63.990 um, 1.08 um from the die edge,
-sized for 58% utilization of the routed cells of flow commit 65617ec. The
-partition in the current top still has its earlier outline of 123.606 x
-62.640 um. Pins are spread over fixed fractions of each edge, so their order
-and sides are the same in both outlines. The partition routes on M2 to M6,
-and its abstract blocks M1 to M6 over the whole outline, so the top crosses
-it on M7 only.
+The partition's die is 130.032 x 66.150 um (8,601.6 um2), and its core of
+237 rows of 2,368 sites is 127.872 x 63.990 um, 1.08 um from the die edge.
+The outline was sized for 58% utilization (partition at 58% record), and
+the routed partition fills 58.2% of its core. All four copies in run
+fbef1f6 have this outline. The partition routes on M2 to M6, and its
+abstract blocks M1 to M6 over the whole outline, so the top crosses it on
+M7 only.
+
+Pins are spread over fixed fractions of each edge. The positions below are
+measured on the partition's final layout.
 
 .. list-table:: Partition pins
    :header-rows: 1
 
    * - Edge
      - Ports
-     - Span (fraction of the edge from its west end)
+     - Pin centres (um from the edge's west end, and fraction of the edge)
    * - south
      - ``rst_rx_n``, ``scan_in[1]``, ``scan_out[1]``
-     - 0.28 to 0.32
+     - 37.260 to 40.764 (0.29 to 0.31)
    * - south
-     - ``rx_data``, ``rx_carrier``, ``rx_valid``
-     - 0.34 to 0.66, split around ``clk_rx``
+     - ``rx_data``, ``rx_carrier``, ``rx_valid``, with ``rx_data`` split
+       around ``clk_rx``
+     - 44.796 to 85.260 (0.34 to 0.66)
    * - south
      - ``clk_rx``
-     - 0.50 (65.016 um on the fixed outline)
+     - 65.004 (0.50)
    * - north
      - ``cfg_req``, ``cfg_wr``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``,
        ``cfg_rdata``
-     - 0.04 to 0.30
+     - 5.436 to 38.796 (0.04 to 0.30)
    * - north
      - ``rst_core_n``, ``frm_strobe``, ``scan_en``, ``test_mode``,
        ``scan_in[0]``, ``scan_out[0]``
-     - 0.36 to 0.48
+     - 48.108 to 61.116 (0.37 to 0.47)
    * - north
      - ``clk_core``
-     - 0.50
+     - 65.004 (0.50)
    * - north
      - ``pk_valid``, ``pk_kind``, ``pk_carrier``, ``pk_mark``,
        ``pk_mark_pos``, ``pk_data``
-     - 0.52 to 0.96
+     - 67.836 to 124.620 (0.52 to 0.96)
 
-Signal pins are on M5, and the supply pins ``VDD`` and ``VSS`` on M6.
+The 257 signal pins are on M5. The supply pins ``VDD`` and ``VSS`` have
+12 shapes each on M6, 0.288 um wide at a 5.4 um pitch across the core.
 
 Partition placement in the top
 ------------------------------
 
-From west to east the top holds the register port region and then one slice
-for each antenna in antenna order. A slice holds its partition and two bank
-pairs. Each pair stands upright around a 10.8 um logic channel, with the
-west bank mirrored (``MY``) so that both pin edges face the channel. In
-slices 0 and 1 the partition is at the west end with its banks east of it.
-Slices 2 and 3 are mirrored, so that the banks of the middle slices meet at
-the centre and the four partition clock pins lie symmetric about it. The
-partitions themselves are never mirrored.
+From west to east the top holds the register port region (the core's
+western 22.032 um) and then one slice for each antenna in antenna order. A
+slice holds its partition and two bank pairs. Each bank (16.720 x 84.000
+um) stands upright, and each pair faces a logic channel of 10.928 um (10.8
+um rounded up to the placement grid) with both pin edges, the west bank
+mirrored (``MY``). In slices 0 and 1 the partition is at the west end with
+its banks east of it. Slices 2 and 3 are mirrored, so that the banks of
+the middle slices meet at the centre, 1.856 um apart. The partitions
+themselves are never mirrored. The rows above the banks (57.48 um) and
+above the partitions (75.33 um) hold the rest of the top's logic.
 
-.. list-table:: Partition copies in the current layout
+.. list-table:: Partition copies, run fbef1f6
    :header-rows: 1
 
    * - Instance
      - Orientation
      - Lower left corner (um)
+     - ``clk_core`` and ``clk_rx`` pins (x, um)
    * - ``u_ant0``
      - R0
      - (24.192, 2.160)
+     - 89.196
    * - ``u_ant1``
      - R0
-     - (239.760, 2.160)
+     - (245.808, 2.160)
+     - 310.812
    * - ``u_ant2``
      - R0
-     - (546.912, 2.160)
+     - (559.008, 2.160)
+     - 624.012
    * - ``u_ant3``
      - R0
-     - (762.480, 2.160)
+     - (780.624, 2.160)
+     - 845.628
 
-Every copy stands flush with the core's south edge. Its x is on a 0.432 um
-grid, a multiple of both the site (0.054 um) and the M5 pitch (0.048 um),
-so that the partition's M5 pins land on the top's tracks. The top's power
-grid keeps a 2 um halo around each partition and each bank.
+.. list-table:: Banks, run fbef1f6 (lower left x in um, west to east)
+   :header-rows: 1
+
+   * - Slice
+     - First pair
+     - Second pair
+   * - 0
+     - ``u_bank[0]`` MY at 155.088, ``u_bank[1]`` R0 at 182.736
+     - ``u_bank[2]`` MY at 200.448, ``u_bank[3]`` R0 at 228.096
+   * - 1
+     - ``u_bank[4]`` MY at 376.704, ``u_bank[5]`` R0 at 404.352
+     - ``u_bank[6]`` MY at 422.064, ``u_bank[7]`` R0 at 449.712
+   * - 2
+     - ``u_bank[11]`` MY at 468.288, ``u_bank[10]`` R0 at 495.936
+     - ``u_bank[9]`` MY at 513.648, ``u_bank[8]`` R0 at 541.296
+   * - 3
+     - ``u_bank[15]`` MY at 689.904, ``u_bank[14]`` R0 at 717.552
+     - ``u_bank[13]`` MY at 735.264, ``u_bank[12]`` R0 at 762.912
+
+Every partition and bank stands flush with the core's south edge (y =
+2.160 um). Its x is on a 0.432 um grid, a multiple of both the site (0.054
+um) and the M5 pitch (0.048 um), so that the partition's M5 pins land on
+the top's tracks. The backs of banks and partitions stand 0.864 or 0.992
+um apart. The top's power grid keeps a 2 um halo around each partition and
+each bank.
 
 Clocks
 ------
 
-.. list-table:: Clock entry points
+.. list-table:: Clock entry points, run fbef1f6
    :header-rows: 1
 
    * - Clock
@@ -171,67 +229,72 @@ Clocks
      - Inside the top
    * - ``clk_core``
      - 1017.25
-     - north edge, centre
-     - ``clk_core``, north centre
+     - north edge, x = 467.340 um
+     - ``clk_core``, north edge, 65.004 um from its west end
      - a symmetric trunk to the four partition pins, and the top's register
        tree from the same port (clock schedule)
    * - ``clk_rx0`` to ``clk_rx3``
      - 2712.67
-     - south edge, below the partition pin
-     - ``clk_rx``, south centre
+     - south edge, directly below the partition pin
+     - ``clk_rx``, south edge, 65.004 um from its west end
      - joined straight to the partition pin; the top's ingress registers
        hang on the same net
    * - ``clk_reg``
      - 10000
-     - west edge, middle
+     - west edge, y = 72.924 um
      -
      - the register port's own tree
 
 In the shift mode every clock runs at 100 MHz.
 
-The latency of each clock at the partition pins and at the registers,
-midway between early and late, is written into ``rimu_axc.clocks.rpt`` and
-``rimu_ant.clocks.rpt`` of each hand-off. The figures below are those of the
-hand-off run of the release and hand-off scripts record (``make
-handoff``, commit 867e02e) on the current layouts of both levels. Its mean
-register arrivals equal those of the last whole sign-off runs of both
-levels to 0.1 ps.
+The latency of each clock at the partition pins, at the bank clock pins
+and at the registers, midway between early and late, is written into
+``rimu_axc.clocks.rpt`` and ``rimu_ant.clocks.rpt`` of each hand-off. The
+table gives the figures of the hand-off at commit 7f2c917 on run fbef1f6
+and the partition at 58% (release and hand-off scripts record). The
+register figures are those of the register clock pins in the whole
+sign-off run of each level, and the mean arrivals of the hand-off equal
+them to 0.1 ps.
 
-.. list-table:: Clock latency, current layouts
+.. list-table:: Clock latency, run fbef1f6 and the partition at 58%
    :header-rows: 1
 
    * - Point
      - SS (ps)
      - FF (ps)
    * - Top, ``u_ant0`` to ``u_ant3`` pin ``clk_core``
-     - 324.1, 328.3, 343.3, 337.8
-     - 207.3, 211.7, 224.0, 218.8
+     - 256.4, 269.3, 251.7, 245.6
+     - 189.4, 201.5, 186.7, 180.1
    * - Top, ``u_ant0`` to ``u_ant3`` pin ``clk_rx``
-     - 25.5, 20.1, 21.0, 20.5
-     - 8.6, 7.4, 7.8, 7.7
-   * - Top, mean register arrival, ``clk_core``
-     - 555.5
-     - 333.3
-   * - Top, mean register arrival, ``clk_rx0`` to ``clk_rx3``
-     - 211.7, 233.3, 237.0, 232.9
-     - 131.7, 153.7, 156.7, 153.1
-   * - Top, mean register arrival, ``clk_reg``
-     - 190.4
-     - 118.3
+     - 33.1, 33.3, 33.1, 33.1
+     - 12.7, 12.7, 12.7, 12.8
+   * - Top, registers on ``clk_core`` (9,708): earliest, mean, latest
+     - 485.8, 545.5, 600.2
+     - 335.9, 377.4, 427.2
+   * - Top, mean register arrival, ``clk_rx0`` to ``clk_rx3`` (38
+       registers each)
+     - 281.4, 288.4, 285.6, 278.9
+     - 199.4, 205.4, 203.3, 197.3
+   * - Top, registers on ``clk_reg`` (91): earliest, mean, latest
+     - 116.7, 156.2, 191.6
+     - 79.4, 109.2, 145.0
    * - Top, bank clock pins
-     - 473.9 to 534.0
-     - 285.9 to 332.2
-   * - Partition, mean register arrival from its pin, ``clk_core``
-     - 260.2
-     - 152.1
-   * - Partition, mean register arrival from its pin, ``clk_rx``
-     - 179.2
-     - 102.5
+     - 490.2 to 533.2
+     - 335.7 to 372.7
+   * - Partition, registers on ``clk_core`` (4,876) from its pin:
+       earliest, mean, latest
+     - 240.6, 263.0, 282.8
+     - 138.1, 153.9, 172.3
+   * - Partition, registers on ``clk_rx`` (660) from its pin: earliest,
+       mean, latest
+     - 182.1, 187.9, 192.5
+     - 104.5, 107.4, 113.6
 
-.. note::
-
-   Release figures: replace this table with the ``*.clocks.rpt`` of the
-   release's own ``make handoff``, and name its commit here.
+Note that on this layout the four partition ``clk_core`` pins differ by up
+to 23.7 ps at SS and 21.4 ps at FF, so the partitions' mean register
+arrival from the top's port (pin plus 263.0 ps at SS) runs from 508.6 to
+532.3 ps at SS, against the top's mean of 545.5 ps. The top's clock
+targets miss on this layout (Open misses).
 
 Port budgets
 ------------
@@ -271,28 +334,36 @@ the next one. Every minimum delay is 0 ps. Inputs are driven by
      - ``clk_core``
      - 400.0
      - 3000.0
-   * - Register port
-     - ``reg_req``, ``reg_wr``, ``reg_addr``, ``reg_wdata`` (in);
-       ``reg_ack``, ``reg_rdata`` (out)
+   * - Register port and chain 8
+     - ``reg_req``, ``reg_wr``, ``reg_addr``, ``reg_wdata``, ``scan_in[8]``
+       (in); ``reg_ack``, ``reg_rdata``, ``scan_out[8]`` (out)
      - ``clk_reg``
      - 4000.0
      - 3000.0
-   * - Scan chains
-     - ``scan_in``, ``scan_out`` of each chain
-     - the chain's clock (Test)
-     - 30% of the period: 305.2 (``clk_core``), 813.8 (``clk_rxN``),
-       3000.0 (``clk_reg``)
+   * - Core scan chains
+     - ``scan_in`` and ``scan_out`` of chains 0 to 3 and 9 to 12
+     - ``clk_core``
+     - 101.7 (10% of the period)
+     - 3000.0
+   * - Receive scan chains of antenna N
+     - ``scan_in`` and ``scan_out`` of chains 4 + N and 13 + N
+     - ``clk_rxN``
+     - 271.3 (10% of the period)
      - 3000.0
    * - Resets
      - ``rst_core_n``, ``rst_rxN_n``, ``rst_reg_n`` (in)
      - none
-     - 1017.25 to the first stage, without clock latency; no hold check
+     - 1017.25 from the port, without clock latency; no hold check
      - 1017.25
 
-``scan_en`` and ``test_mode`` are held by case analysis in each mode (low
-in ``func``, high in ``shift``) and are not timed. The setup uncertainty is
-25 ps on ``clk_core``, 81.4 ps on the receive clocks and 300 ps on
-``clk_reg`` and on every clock in ``shift``. The hold uncertainty is 10 ps.
+The scan ports carry data only while shifting. In ``func`` they are timed
+with 10% of the period outside to bound their wires to about one core
+period, because at 30% the wires from the west edge to the chain pins of
+``u_ant3`` missed on placement estimates. ``scan_en`` and ``test_mode``
+are held by case analysis in each mode (low in ``func``, high in
+``shift``) and are not timed. The setup uncertainty is 25 ps on
+``clk_core``, 81.4 ps on the receive clocks and 300 ps on ``clk_reg`` and
+on every clock in ``shift``. The hold uncertainty is 10 ps.
 
 ``fft_ready`` drives the output register's load enable directly, so it is
 the one input that reaches a register without an input register of its
@@ -330,35 +401,48 @@ Power
 
 Each level has its own grid, and its supply pins are the only way in.
 
-.. list-table::
+.. list-table:: Power grids and IR drop, run fbef1f6 and the partition at 58%
    :header-rows: 1
 
    * - Level
      - Supply pins
      - Grid
      - IR-drop share
-     - Last sign-off figure
+     - Whole sign-off run
    * - partition
      - ``VDD``, ``VSS``, 12 shapes each on M6
      - M1 and M2 rails, straps on M5 (0.12 um) and M6 (0.288 um) at
        5.4 um pitch
      - 1.5%
-     - 0.294% on ``VDD`` (2.06 mV), 0.293% on ``VSS``
+     - 0.33% on ``VDD`` (2.33 mV) and 0.33% on ``VSS`` (2.34 mV), at
+       12.8 mW
    * - top
-     - ``VDD``, ``VSS``, 82 shapes each on M7
-     - the partition's grid, and M7 straps (0.544 um) at 10.8 um pitch
+     - ``VDD`` with 84 shapes and ``VSS`` with 85 shapes on M7
+     - the partition's grid, M5 straps (0.12 um) at 2.16 um pitch over each
+       bank, and M7 straps (0.544 um) at 10.8 um pitch
      - 1.5%
-     - 0.893% on ``VDD`` (6.25 mV), 0.859% on ``VSS`` (6.01 mV)
+     - 1.70% on ``VDD`` (11.9 mV, miss) and 1.37% on ``VSS`` (9.57 mV), at
+       168.7 mW
 
-The partition's figure is from its third whole sign-off run (``signoff run
-signoff/rimu_ant.toml -j 6 --record``, commit 65617ec), and the top's from
-its whole sign-off run of the top routing record (``signoff run
-signoff/rimu_axc.toml -j 12 --record``, commit 65617ec), which counts each
-partition at the power of its own workload run. Both are static drops with
-ideal supplies at the level's own pins, so the drop in your grid up to the
-top's M7 pins comes on top of them. The top's M7 straps feed the
-partitions' M6 pins through M6 to M7 vias and the banks' M4 pins through M5
-and M6. Feed every M7 pin of the top.
+The partition's figures are from the whole sign-off run of its rebuild at
+commit 6c954be, and the top's from the whole sign-off run of run fbef1f6.
+The top's run counts each partition at the 12.8 mW of its own workload run
+and each bank at 6.77 mW. Both are static drops with ideal supplies at the
+level's own pins, so the drop in your grid up to the top's M7 pins comes on
+top of them. The top's M7 straps feed the partitions' M6 pins through M6
+to M7 vias and the banks' M4 pins through M5 and M6. Feed every M7 pin of
+the top.
+
+The top's worst ``VDD`` point is the clock leaf buffer
+``clkbuf_leaf_59_clk_core`` at the west end of the logic channel between
+``u_bank[9]`` and ``u_bank[8]``, whose nearest M5 strap of the shared
+5.4 um grid stood 4.9 um away. The flow now gives the top its own core
+grid with M5 straps at a 5.04 um pitch and a 1.206 um offset, which puts a
+strap of each net within 2 um of both row ends of every channel. Kept to
+the cells and wires of run fbef1f6, that grid drops 0.89% on ``VDD`` and
+0.93% on ``VSS`` in the top power grid record's own analysis, which gives
+sign-off's 1.70% on the grid as routed. No layout built with the new grid
+has been routed or signed off.
 
 Resets
 ------
@@ -397,39 +481,45 @@ Test
 high every clock gate passes its clock, and with ``scan_en`` high every scan
 flop shifts, in the ``shift`` mode at 100 MHz on every clock. Chain ``i``
 runs from ``scan_in[i]`` to ``scan_out[i]`` and holds flops of one clock
-only, so no lockup latch is needed (Rimu-AXC interface, Test):
+only, so no lockup latch is needed (Rimu-AXC interface, Test). The lengths
+below are those of the scan shift simulation of the final netlists of run
+fbef1f6 and the partition, which shifts all 32,095 flops of the 17 chains
+(checks of the final layout in the record of the top probe route, repair
+and final route).
 
-.. list-table:: Top scan chains
+.. list-table:: Top scan chains, run fbef1f6
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
+     - Length
    * - 0 to 3
      - ``clk_core``
      - core chain (chain 0) of ``u_ant0`` to ``u_ant3``, wired straight to
        the top's ports
+     - 4,876 each
    * - 4 to 7
      - ``clk_rx0`` to ``clk_rx3``
      - receive chain (chain 1) of ``u_ant0`` to ``u_ant3``, wired straight
        to the top's ports
+     - 660 each
    * - 8
      - ``clk_reg``
      - the top's register port
+     - 91
    * - 9 to 12
      - ``clk_core``
      - the top's core flops, in four parts from west to east
+     - 2,427 each
    * - 13 to 16
      - ``clk_rx0`` to ``clk_rx3``
      - the top's receive flops of antenna 0 to 3
+     - 38 each
 
 The partition's core chain has its ports on the north edge and its receive
-chain on the south edge. In the current partition layout they hold 4,876
-and 660 flops (scan shift simulation of the release and hand-off scripts
-record). Every scan flop has an inverting output, so a chain of odd length
-gives back its input inverted. The current top layout still has the
-earlier nine top chains, and the lengths of the 17 chains will follow from
-its next layout.
+chain on the south edge. Every scan flop has an inverting output, so a
+chain of odd length (chains 8 to 12) gives back its input inverted.
 
 Hand-off views
 --------------
@@ -461,10 +551,14 @@ Hand-off views
      - Clock latency at SS and FF (Clocks)
 
 ``MANIFEST.txt`` lists every file with its SHA-256 sum and the commit that
-wrote it. On the current layouts, each level's netlist, SPEF and SDC as
-read back gave sign-off's setup and hold slacks at SS, TT and FF within
-0.7 ps, and the partition's abstract and Liberty equal the views that the
-top was signed off on (release and hand-off scripts record).
+wrote it. The hand-off at commit 7f2c917 wrote both levels from run
+fbef1f6 and the partition at 58% and read every view back (release and
+hand-off scripts record). Each GDS, and the partition's abstract and
+Liberty files, equal by SHA-256 the files that the whole sign-off runs
+judged. Each level's netlist, SPEF and SDC as read back gave the setup and
+hold slacks of its whole sign-off run at SS, TT and FF, the partition's to
+the digit and the top's within 0.4 ps (setup -42.7 ps at SS, hold -29.3 ps
+at FF). The top's Liberty models have 431 signal pins, one for each port.
 
 The ASAP7 platform has one set of extraction rules, so each level has one
 SPEF, which serves the slow and the fast corner alike. Sign-off extracts
@@ -484,7 +578,11 @@ u_antN``), after the SDC. The top's constraints name no crossing inside a
 partition, so give each receive clock the partition's crossing exceptions
 (``set_max_delay 1017.25 -ignore_clock_latency`` and ``set_false_path
 -hold`` between ``clk_rxN`` and ``clk_core``, both ways), as ``make flat``
-does.
+does. Note that a flat run picks each budget's reference register from
+every register of the clock, the partitions' own included, while sign-off
+leaves the partitions out. The receive inputs are then referenced about
+100 ps ahead of the top's ingress registers, which is where flat timing
+finds its worst hold paths (Flat timing at the receive inputs: reading).
 
 Figures on the typical SRAM view
 --------------------------------
@@ -494,61 +592,75 @@ is read at every corner and derated by 10% early and late in the top's
 constraints and in its timing models. These figures rest on it:
 
 * the top's setup and hold at SS and FF on every path into or out of a
-  bank, in sign-off, in flat timing and in the top's timing models;
+  bank, in sign-off, in flat timing and in the top's timing models, and
+  the banks' minimum period check;
 * the banks' need for 50 ps of hold at their inputs, which sets the bank
   clock offset of the clock schedule;
-* the top's power and its IR drop, since the banks' power comes from the
-  typical view.
+* the top's power (168.7 mW) and its IR drop, since the banks' power comes
+  from the typical view.
 
 The partition holds no SRAM, so none of its figures rest on it.
 
 Open misses
 -----------
 
-The design is not signed off. These misses stand, each with its run in the
-run table. The sign-off misses have their cause in ``signoff/pending``.
+The design is not signed off. The partition has no open miss, and the
+top's sign-off levels check passes on the partition's run. On run fbef1f6
+the top's whole sign-off run (commit 225be15) misses the items below, each
+with its cause in ``signoff/pending``. Equivalence, RTL comparison, LVS,
+DRC, routing and every other applicable check pass.
 
-.. list-table::
+.. list-table:: Sign-off misses of the top, run fbef1f6
    :header-rows: 1
 
-   * - Level
+   * - Check
      - Miss
-   * - partition
-     - Hold -3.8 ps at FF on six scan shift paths, and 122 slew misses at SS
-       (worst 282 ps), on the layout of flow commit 65617ec, which had no
-       post-route repair. The repair stage is now part of every level's
-       flow, and the next layout has the fixed outline.
-   * - partition
-     - Routed utilization 64.6% (target 58%) and a die of 7,742.7 um2
-       (goal at least 8,150 um2) in the earlier outline, which the fixed
-       outline replaces
-   * - top
-     - One router pass leaves 16,549 markers, and LVS finds 757 shorts, one
-       of them between ``VDD`` and ``VSS``; DRC and routing fail on the same
-       markers.
-   * - top
-     - Setup -100.1 ps at SS in ``func`` on 191 endpoints, from the writers'
-       merge registers at the die's ends to the output stage; the merge
-       outputs need a register stage near the output stage.
-   * - top
-     - Hold -88.3 ps at SS, -78.8 ps at TT and -74.9 ps at FF in ``func``,
-       and -13.8 ps at FF in ``shift`` (flat timing); the paths from
-       ``fft_ready`` miss hold by 2.5 ps at FF.
-   * - top
-     - 2,153 slew misses at SS (worst 1.443 ns on the ring write gates'
-       ``SE`` pins) and clock slew 236 ps at TT (limit 60 ps)
-   * - top
-     - Skew 129.6 ps at SS over the sequential sinks (limit 100 ps), and
-       hold buffers at 10.23% of cell area (limit 10%)
-   * - top
-     - Equivalence and RTL comparison differ on the partitions' ``scan_in``
-       pins, which the 17 scan chains bring to ports of their own (not yet
-       laid out), and six planner registers are undecided.
-   * - top
-     - The scan shift simulation fails its polarity check on chain 3. The
-       kit's cell models have no delay, so 33 links of that chain race on
-       the top's clock tree in simulation; the chain itself is whole. The
-       simulation needs a clock-to-output delay in its flop models.
-   * - both
-     - The top's sign-off is OPEN at the levels check while the partition's
-       run is OPEN.
+   * - Setup
+     - -42.8 ps at SS in ``func`` on 33 of 22,752 endpoints (TNS -478 ps).
+       The worst path runs from ``scan_in[3]`` to ``u_ant3/scan_in[0]``
+       across the die with 10% of the period outside.
+   * - Hold
+     - -29.3 ps at FF on 80 endpoints and -16.9 ps at TT on 3, in both
+       modes, the worst on antenna 0's writer pointer scan inputs
+   * - Slew
+     - 285 pins over 250 ps at SS (96 at TT, 72 at FF), the worst 619 ps
+       at ``_33179_/A``
+   * - Clock slew
+     - 185.2 ps at TT on 47 of 9,951 clock pins (limit 60 ps), the worst at
+       ``u_regport.request_data[2]``, at the far ends of long ``clk_reg``
+       leaves and of padding chains
+   * - IR drop
+     - 1.70% on ``VDD`` (limit 1.5%), 11.9 mV at
+       ``clkbuf_leaf_59_clk_core`` (Power)
+
+The post-route repair judged the one-pass probe route, and the final route
+from its guides left the slew, setup and hold misses. A repair round on the
+final route's extraction has not run in the flow. The clock slew and IR
+drop misses are the targets of the flow changes in the top clock slew and
+top power grid records. On a clock tree trial's placement estimate the
+clock slew repair leaves 7 of 110 register clock pins over 60 ps at SS,
+and no layout with either change has been routed or signed off.
+
+Flat timing and the top's own clock targets also miss on run fbef1f6
+(record of the top probe route, repair and final route, Checks of the
+final layout). Flat timing references the receive inputs earlier than
+sign-off does (Hand-off views), and its hold misses at the ingress
+registers come from that reference.
+
+.. list-table:: Flat timing and clock target misses, run fbef1f6
+   :header-rows: 1
+
+   * - Target
+     - Miss
+   * - Flat setup
+     - -55.6 ps at SS in ``func``
+   * - Flat hold
+     - -66.7 ps at FF in ``func`` and in ``shift``, -31.9 ps at SS in
+       ``func`` and -28.2 ps at SS in ``shift``, the worst from the receive
+       inputs into the top's ingress registers
+   * - Skew
+     - 114.4 ps at SS and 109.0 ps at FF (limit 100 ps)
+   * - Insertion delay
+     - 644.0 ps at SS (limit 595 ps), at a writer's event-loss register
+   * - Bank offsets
+     - 32.7 ps off the schedule at SS and 20.3 ps at FF (limit 20 ps)
