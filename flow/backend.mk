@@ -65,9 +65,17 @@ $(BUILD)/5_3_route.odb: $(BUILD)/5_2_global_route.odb $(STAMPS)/route
 # Repair what routing left of slew, capacitance, fanout and hold, judged on
 # the routed wires' extraction, on nets that case analysis hid from the
 # earlier repairs too. Every level's final layout comes from this stage.
+# A level with REPAIR_ROUNDS = 2 repairs its first round's route once more.
+REPAIR_ROUNDS ?= 1
 $(BUILD)/5_4_repair.odb: $(BUILD)/5_3_route.odb $(STAMPS)/repair
 	EXTRACT_INPUT=5_3_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log
+ifeq ($(REPAIR_ROUNDS),2)
+	REPAIR_OUTPUT=5_4_round1 $(OPENROAD) $(REPAIR_SCRIPT) 2>&1 | tee $(LOGS)/5_4_round1.log
+	EXTRACT_INPUT=5_4_round1 $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_4_round1_extract.log
+	REPAIR_INPUT=5_4_round1 $(OPENROAD) $(REPAIR_SCRIPT) 2>&1 | tee $(LOGS)/5_4_repair.log
+else
 	$(OPENROAD) $(REPAIR_SCRIPT) 2>&1 | tee $(LOGS)/5_4_repair.log
+endif
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/5_4_repair.odb $(STAMPS)/finish
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log

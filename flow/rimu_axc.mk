@@ -79,8 +79,12 @@ GR_LEVEL_SETTINGS := GR_SETUP_PASSES
 # with no pass limit (flow/rimu_axc.repair.tcl).
 export ROUTE_PASSES ?= 1
 ROUTE_SETTINGS := ROUTE_PASSES
-# The post-route repair repairs setup too, with the global route's passes
-REPAIR_LEVEL_SETTINGS := GR_SETUP_PASSES SETUP_MARGIN_PS
+# The post-route repair repairs setup too, with the global route's passes.
+# It runs twice: the second round judges the first round's converged route,
+# since the first round's estimates on the probe route missed sign-off by
+# 42.8 ps of setup and 29.3 ps of hold (flow commit fbef1f6).
+export REPAIR_ROUNDS := 2
+REPAIR_LEVEL_SETTINGS := GR_SETUP_PASSES SETUP_MARGIN_PS REPAIR_ROUNDS
 
 # Targets
 export HOLD_AREA_MAX_PCT := 10

@@ -15,12 +15,23 @@
 # then 2,302 after its second pass, and then stopped on a pin without access
 # (DRT-1231) on a scan enable net that the repair had not touched. A route
 # from the guides alone starts from pins that no old wire blocks.
+#
+# The top runs the stage twice (REPAIR_ROUNDS in flow/rimu_axc.mk): the
+# second round judges the first round's converged route. The layout of flow
+# commit fbef1f6, repaired on its probe route alone, met setup and hold on
+# the repair's estimates (+2.1 ps and +2.0 ps) and missed them at sign-off
+# by 42.8 ps at SS and 29.3 ps at FF, with 285 slew pins, since the probe's
+# wires, one router pass with 17,317 markers, are a poor model of the final
+# ones. REPAIR_INPUT and REPAIR_OUTPUT name the stage read and written.
 source flow/load.tcl
 
+set input [expr {[info exists ::env(REPAIR_INPUT)] ? $::env(REPAIR_INPUT) : "5_3_route"}]
+set output [expr {[info exists ::env(REPAIR_OUTPUT)] ? $::env(REPAIR_OUTPUT) : "5_4_repair"}]
+puts "Repair: $input to $output"
 set ::clock_tree_built 1
-load_stage $build/5_3_route.odb
+load_stage $build/$input.odb
 set block [ord::get_db_block]
-set spef $build/5_3_route.spef
+set spef $build/$input.spef
 if {![file exists $spef]} {
     puts "Error: repair: no parasitics at $spef"
     exit 1
@@ -32,8 +43,8 @@ foreach corner {ss ff} {
 # Free scan_en and test_mode, whose case analysis in the constraints keeps
 # repair_design off their nets, so that their fanout gets buffered too
 unset_case_analysis [get_ports {scan_en test_mode}]
-report_slack 5_4_repair_before
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_4_repair_before.rpt
+report_slack ${output}_before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${output}_before.rpt
 
 # Note every cell's place and master, to lock those that the repair leaves
 set before [dict create]
@@ -50,7 +61,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 \
     -max_passes $::env(GR_SETUP_PASSES)
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN_PS)
-report_slack 5_4_repair_estimate
+report_slack ${output}_estimate
 
 # Lock every cell that the repair left as it was, and legalize the rest
 set locked {}
@@ -80,7 +91,7 @@ foreach inst [$block getInsts] {
     incr changed
 }
 # Guides for the nets that the repair changed; the others keep theirs
-global_route -end_incremental -congestion_report_file $reports/5_4_repair_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
 
 # Take every wire off and route the whole top again from the guides
 set wires 0
@@ -93,12 +104,16 @@ foreach net [$block getNets] {
     }
 }
 puts "Repair: $changed cells added, resized or moved; $wires wires taken off"
-detailed_route -output_drc $reports/5_4_repair_drc.rpt -save_guide_updates -verbose 1
+if {[info exists ::env(REPAIR_STOP_BEFORE_ROUTE)]} {
+    write_db $build/${output}_unrouted.odb
+    exit
+}
+detailed_route -output_drc $reports/${output}_drc.rpt -save_guide_updates -verbose 1
 set markers 0
-if {[file exists $reports/5_4_repair_drc.rpt]} {
-    set markers [regexp -all -line {^\s*violation type:} [exec cat $reports/5_4_repair_drc.rpt]]
+if {[file exists $reports/${output}_drc.rpt]} {
+    set markers [regexp -all -line {^\s*violation type:} [exec cat $reports/${output}_drc.rpt]]
 }
 puts "Repair: $markers markers left"
 
 global_connect
-write_db $build/5_4_repair.odb
+write_db $build/$output.odb

@@ -244,3 +244,38 @@ added, resized or moved. Its route from the guides left 18,441 violations
 after the first pass, as the full routes did; it was then stopped, since
 with the whole sign-off run beside it the machine had 3 GB of its 47 GB
 left. Whether a second round closes the top is open.
+
+Second repair round in the flow
+-------------------------------
+
+The top's repair stage now runs twice (``REPAIR_ROUNDS = 2`` in
+``flow/rimu_axc.mk``, with the stage read and written named by
+``REPAIR_INPUT`` and ``REPAIR_OUTPUT``): the first round repairs the
+probe route and routes the whole top from the guides into
+``5_4_round1.odb``; that layout is extracted in a session of its own, and
+the second round repairs it on that extraction and routes it again into
+``5_4_repair.odb``, which the finish stage reads as before. The partition
+keeps one round.
+
+The second round's repair part was run on the routed top of run fbef1f6
+with the flow's scripts of this change, in a build folder of its own (a
+copy of ``5_4_repair.odb`` as ``5_4_round1.odb``, extracted by the flow's
+extraction script), at 3 threads and stopped before the route
+(``REPAIR_STOP_BEFORE_ROUTE``), 2.5 minutes in all:
+
+.. code-block:: text
+
+   5_4_repair_before ss: setup WNS -64.6 ps, TNS -499.9 ps, hold WNS 2.8 ps
+   5_4_repair_before ff: setup WNS 183.3 ps, TNS 0.0 ps, hold WNS -29.3 ps
+   [INFO RSZ-0038] Inserted 119 buffers in 215 nets.
+   [INFO RSZ-0032] Inserted 117 hold buffers.
+   5_4_repair_estimate ss: setup WNS 1.2 ps, TNS 0.0 ps, hold WNS 18.5 ps
+   5_4_repair_estimate ff: setup WNS 249.5 ps, TNS 0.0 ps, hold WNS 2.0 ps
+   Repair: 253 cells added, resized or moved; 50383 wires taken off
+
+On the final route's extraction the stage's hold figure at FF (-29.3 ps)
+equals sign-off's, where the probe route's gave -34.7 ps against the
+final -29.3 ps; its setup at SS (-64.6 ps) is 21.8 ps worse than
+sign-off's, as in the first round. The second round's route and the
+layout it gives have not run; a top run routes twice, about 70 minutes a
+route at 10 threads.
