@@ -273,9 +273,8 @@ extraction script), at 3 threads and stopped before the route
    5_4_repair_estimate ff: setup WNS 249.5 ps, TNS 0.0 ps, hold WNS 2.0 ps
    Repair: 253 cells added, resized or moved; 50383 wires taken off
 
-On the final route's extraction the stage's hold figure at FF (-29.3 ps)
-equals sign-off's, where the probe route's gave -34.7 ps against the
-final -29.3 ps; its setup at SS (-64.6 ps) is 21.8 ps worse than
-sign-off's, as in the first round. The second round's route and the
-layout it gives have not run; a top run routes twice, about 70 minutes a
-route at 10 threads.
+On the final route's extraction the stage's hold at FF (-29.3 ps) equals
+sign-off's on that layout, and its setup at SS (-64.6 ps) is 21.8 ps below
+sign-off's -42.8 ps. The second round's route and the layout it gives have
+not run; a top run now routes twice, about 70 minutes a route at 10
+threads.
