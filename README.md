@@ -104,12 +104,31 @@ and the record of the top clock tree on fast buffers):
   hold (-29.3 ps at FF, 80 endpoints), slew (285 pins at SS), clock slew
   (185.2 ps at TT on 47 pins) and IR drop (1.70% on VDD); equiv, rtl, lvs,
   drc, routing and levels pass on it. The repair judged the probe route and
-  times its new nets by wire load models, so a repair round on the final
-  route's extraction is the next stage; it has not run in the flow.
+  times its new nets by wire load models. The flow now repairs the top a
+  second time on its first round's converged route (commit 6186f75); on
+  this layout that round's repair met setup (+1.2 ps) and hold (+2.0 ps)
+  on its estimates with 236 buffers, and no layout with it has been routed
+  (record of the top probe route, repair and final route).
+- The IR drop miss sits at the west ends of the bank channels, whose one
+  M5 strap stood up to 5.2 um from the clock buffers there. The top now
+  builds its own grid with M5 straps at 5.04 um (commit 73d32cd), which on
+  this layout's cells dropped 0.89% on VDD and 0.93% on VSS in an own
+  analysis that gives sign-off's 1.70% and 1.37% on the old grid (top power
+  grid record); no layout built with it has been signed off.
+- The clock slew misses lie at the far ends of clk_reg leaves and of the
+  padding chains. The clock tree stage now repairs them (commit 3c43e97):
+  on a clock tree trial's estimate, 7 register clock pins stay over 60 ps
+  at SS, against 110 without it, for 4.6 ps more skew (top clock slew
+  record); it has not been routed.
 - Flat timing of that layout misses setup at SS (-55.6 ps in func) and
   hold in both modes (-66.7 ps at FF), the worst from receive inputs into
   the top's ingress registers, which sign-off, timing the partitions by
-  their views, does not show; the cause has not been read.
+  their views, does not show. In flat timing the constraints reference
+  those inputs to the mean clock arrival of every receive register, each
+  partition's own included, 108 ps ahead of the ingress register's clock
+  at FF; sign-off averages the top's registers alone (flat timing at the
+  receive inputs record). No flat run with the top's own reference has
+  been made.
 - The clock tree misses skew (114.4 ps at SS, 109.0 ps at FF), insertion
   delay at SS (644.0 ps, limit 595) and the banks' offset tolerance (32.7
   and 20.3 ps off) on that layout. On the placement of run 9343ef1 the
