@@ -22,11 +22,13 @@ present layouts of both levels:
   route). Its whole sign-off run, with the checks' configuration of commit
   225be15, gives SIGNOFF OPEN with 26 checks passed.
 
-The flow has changed the top twice since run fbef1f6. The top now builds
-its own core grid with M5 straps at a 5.04 um pitch (top power grid
-record, commit 73d32cd), and its clock tree stage repairs clock slew at the
-register clock pins (top clock slew record, commit 3c43e97). No routed
-layout has either change yet, so the figures below are those of run
+The flow has changed the top three times since run fbef1f6. The top now
+builds its own core grid with M5 straps at a 5.04 um pitch (top power grid
+record, commit 73d32cd), its clock tree stage repairs clock slew at the
+register clock pins (top clock slew record, commit 3c43e97), and its
+post-route repair runs a second round on the first round's converged route
+(record of the top probe route, repair and final route, commit 6186f75).
+No routed layout has these changes yet, so the figures below are those of run
 fbef1f6's layout, and the next top run will replace them.
 
 Every view is written by ``make handoff`` from each level's final layout
