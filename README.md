@@ -11,6 +11,10 @@ ingress, FIFO, resampler and packer) placed four times.
 
 ![Routed and repaired top level around the 58% partition, before fill (top run of commit fbef1f6, record of the top probe route, repair and final route): partitions (green) flush south, banks (grey) beside them, writers over the partitions, scheduler, output stage and register file north of the centre](runs/images/rimu_axc_5_4_repair.png)
 
+Release 1.0 is commit cf35859 (release 1.0 record): `make signoff` from a
+fresh clone rebuilt both levels and gave SIGNOFF PASS for the partition
+and SIGNOFF OPEN for the top.
+
 The design is **not signed off**. The partition `rimu_ant` is: its whole
 sign-off run at the 58% outline gives SIGNOFF PASS with 27 checks passed
 (partition at 58% record, commit d417733), and the same run on its rebuild
@@ -80,7 +84,10 @@ Closed, each by the runs named in the records:
   earlier layouts (handoff scripts record); on the present layouts
   `make signoff-checks` ran with the sign-off runs made apart, and the
   partition's hand-off and read-back passed (record of the top probe
-  route). `make signoff` itself has not been run.
+  route). `make signoff` ran once, from a fresh clone of commit cf35859
+  (release 1.0 record): both levels built, 11 of 17 checks passed, and the
+  top's sign-off run, flat timing and clock targets failed as listed
+  below; `make handoff` then wrote and read back every view.
 - The partition at its 58% outline: routed clean, repaired, SIGNOFF PASS,
   every own target met (utilization, channels, skew, insertion, hold
   buffers, SLVT) and its scan shift simulation passes both chains.
@@ -93,7 +100,19 @@ Closed, each by the runs named in the records:
   corner (clock targets record).
 
 Open at the top (record of the top probe route, repair and final route,
-and the record of the top clock tree on fast buffers):
+the release 1.0 record, and the record of the top clock tree on fast
+buffers):
+
+- Release 1.0's top (commit cf35859, routed to zero violations in 72
+  minutes) gives SIGNOFF OPEN with 25 checks passed: setup -73.2 ps at SS
+  on 20 endpoints, hold -21.4 ps at FF on 19 and -8.7 ps at TT on 2, 261
+  slew pins at SS, clock slew 240.2 ps at TT on 66 pins and IR drop 1.70%
+  on VDD. Its clock targets miss skew (122.0 ps at SS, 113.0 ps at FF) and
+  insertion (649.8 ps at SS), and its flat timing misses setup at SS
+  (-73.2 ps) and hold (-61.0 ps at FF); scan shift, four-state, area and
+  floorplan targets pass (hold buffers 4.37%, SLVT 12.16%, utilization
+  50.8%). The figures below the targets table name run fbef1f6, the
+  earlier layout of the same flow.
 
 - No signed-off top. The top run of commit fbef1f6 routed to zero
   violations: a one-pass probe route, a repair on its extraction (915 slew
