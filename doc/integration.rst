@@ -22,6 +22,14 @@ present layouts of both levels:
   route). Its whole sign-off run, with the checks' configuration of commit
   225be15, gives SIGNOFF OPEN with 26 checks passed.
 
+Release 1.0 (commit cf35859, release 1.0 record) rebuilt both levels
+with the flow of run fbef1f6. Its partition is the same layout, byte for
+byte, and its top is a new route of the same flow, SIGNOFF OPEN with 25
+checks passed (setup -73.2 ps at SS, hold -21.4 ps at FF, 261 slew pins,
+clock slew 240.2 ps at TT, IR drop 1.70%). Its hand-off views were written
+and read back. The pins, outline and placements below are the same in
+both tops, and the timing figures are those of run fbef1f6.
+
 The flow has changed the top three times since run fbef1f6. The top now
 builds its own core grid with M5 straps at a 5.04 um pitch (top power grid
 record, commit 73d32cd), its clock tree stage repairs clock slew at the

@@ -396,3 +396,15 @@ the clock tree. Area is standard-cell area without taps.
      -
      -
      -
+   * - `Release 1.0 <release_1_0.rst>`_
+     - cf35859
+     - make signoff from a fresh clone: both levels to GDS, partition
+       SIGNOFF PASS, top SIGNOFF OPEN (25 passed), flat timing and top
+       clock targets miss, scan shift and four-state pass; make handoff
+       PASS
+     - -73.2
+     - -591
+     - -21.4
+     - none
+     - 0 markers
+     - 8,081.2 (sign-off)

@@ -111,7 +111,7 @@ buffers):
   insertion (649.8 ps at SS), and its flat timing misses setup at SS
   (-73.2 ps) and hold (-61.0 ps at FF); scan shift, four-state, area and
   floorplan targets pass (hold buffers 4.37%, SLVT 12.16%, utilization
-  50.8%). The figures below the targets table name run fbef1f6, the
+  50.8%). The top's figures in the targets table name run fbef1f6, the
   earlier layout of the same flow.
 
 - No signed-off top. The top run of commit fbef1f6 routed to zero
