@@ -101,6 +101,12 @@ repair runs before the setup repair, not after the incremental route, so
 the second setup repair is what mends it. Whether that net's wire grew in
 the incremental route was not read.
 
+.. image:: images/rimu_axc_release_1_0.png
+   :alt: Release 1.0 top after repair and final route, before fill
+
+The picture is ``make LEVEL=rimu_axc PICTURE_STAGE=5_4_repair picture``
+in the release clone, after the release.
+
 Own checks of the top's final layout:
 
 .. list-table::
