@@ -57,8 +57,8 @@ offset counts from the mean arrival of its level's own registers, and
      - Paths served
    * - ``banks``
      - ``clk`` of ``u_bank[0].u_ram`` to ``u_bank[15].u_ram``
-     - -45.0, measured -55.3 to -12.3
-     - -25.0, measured -41.6 to -4.7
+     - -45.0, measured -53.5 to -26.4
+     - -25.0, measured -38.2 to -7.4
      - hold from the writers' registers into the banks' ``ce_in``,
        ``we_in``, ``addr_in`` and ``wd_in``
 
@@ -67,10 +67,13 @@ gives every path from a writer's register into it that much more hold and
 takes the same from its setup, while the read data (``rd_out``) into the
 writer's merge registers gains it in setup. The tree stage aims each bank
 30 ps ahead of the free registers at SS on placement estimates. The
-measured range is that of the routed top of run fbef1f6 (``make clocks``
-on its final layout), 32.7 ps off the schedule at SS and 20.3 ps at FF:
-both miss the 20 ps tolerance. The earlier routed top of flow commit
-65617ec stayed within 14.4 ps and 7.7 ps.
+measured range is that of the routed top of release 1.0 (``make clocks``
+on its final layout, commit cf35859), 18.6 ps off the schedule at SS and
+17.6 ps at FF, within the 20 ps tolerance. On that layout the top's
+registers arrive at 494.5 to 605.8 ps at SS (mean 546.9 ps) and 343.4 to
+430.2 ps at FF (mean 378.9 ps), and the skew outside the offsets is 122.0
+ps at SS and 113.0 ps at FF (limit 100 ps, a miss). The routed top of run
+fbef1f6 was 32.7 and 20.3 ps off the schedule.
 
 The partition clock pins are not sinks themselves. They are clocked ahead
 of the top's registers by the partition's own mean register arrival, so
