@@ -21,7 +21,8 @@ proc judge {passed label detail} {
 }
 
 foreach name {FLAT_MODE FLAT_CORNER FLAT_TOP FLAT_PARTITION FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST
-        FLAT_TOP_SPEF FLAT_PARTITION_SPEF FLAT_SDC FLAT_REPORT FLAT_SLACK_MIN_PS FLAT_CROSSING_PS FLAT_CLOCKS} {
+        FLAT_TOP_SPEF FLAT_PARTITION_SPEF FLAT_SDC FLAT_REPORT FLAT_SLACK_MIN_PS FLAT_CROSSING_PS FLAT_CLOCKS
+        FLAT_REFERENCE MACROS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         give_up "setting $name is missing"
     }
@@ -41,7 +42,7 @@ foreach name {FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST FLAT_TOP_SPEF FLAT_PARTITI
         give_up "$::env($name) does not exist"
     }
 }
-puts "Flat timing of $top, mode $mode, corner $corner, clocks $::env(FLAT_CLOCKS)"
+puts "Flat timing of $top, mode $mode, corner $corner, clocks $::env(FLAT_CLOCKS), port reference over $::env(FLAT_REFERENCE) registers"
 
 # Read the kit's Liberty of the corner. The partition's own timing views
 # stay out, so that it is timed from its netlist.
@@ -95,11 +96,86 @@ if {[dict size $unknown] > 0} {
 }
 puts "$physical tap and fill cells without a timing view left out"
 
+# Port budgets count from the register nearest the mean clock arrival of its
+# clock (at_mean_arrival, from the helper that the SDC sources). Sign-off
+# reads each partition and each bank as a macro, so its mean takes the top's
+# own registers alone. Flat, the helper would average the partitions'
+# registers too: 108 ps ahead of the top's ingress registers at FF on the
+# receive clocks. With FLAT_REFERENCE=top, each time the SDC loads the
+# helper, its register list is cut here to the registers outside the
+# partition copies and the macros, so that the ports keep sign-off's
+# reference; FLAT_REFERENCE=all keeps every register.
+set reference_set $::env(FLAT_REFERENCE)
+if {$reference_set ni {top all}} {
+    give_up "reference $reference_set is neither top nor all"
+}
+set helper_loads 0
+set register_cuts {}
+proc flat_top_registers {latencies} {
+    global instances register_cuts
+    set macro_cells $::env(MACROS)
+    set kept {}
+    dict for {clock pins} $latencies {
+        set cut 0
+        dict for {pin corners} $pins {
+            set name [sta::get_full_name $pin]
+            set inside [expr {[get_property [$pin instance] ref_name] in $macro_cells}]
+            foreach instance $instances {
+                if {[string match "$instance/*" $name]} {
+                    set inside 1
+                    break
+                }
+            }
+            if {$inside} {
+                incr cut
+            } else {
+                dict set kept $clock $pin $corners
+            }
+        }
+        dict set register_cuts $clock [list [dict size $pins] $cut]
+    }
+    return $kept
+}
+proc flat_cut_helper {command code result operation} {
+    global helper_loads
+    if {$code != 0 || ![string match "*signoff/sdc.tcl" [lindex $command end]]} return
+    if {[info commands ::clock_arrival::latencies] eq ""} {
+        give_up "the helper loaded by $command has no ::clock_arrival::latencies"
+    }
+    # The helper defines its procedures anew at each load
+    catch {rename ::clock_arrival::every_latency {}}
+    rename ::clock_arrival::latencies ::clock_arrival::every_latency
+    proc ::clock_arrival::latencies {{skip {}}} {
+        return [flat_top_registers [every_latency $skip]]
+    }
+    incr helper_loads
+}
+if {$reference_set eq "top"} {
+    trace add execution source leave flat_cut_helper
+}
+
 # Read the constraints with the tree's clocks. The SDC picks its reference
 # registers before the wires are read, near enough to the mean arrival.
 set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
 puts "Reading $::env(FLAT_SDC)"
 read_sdc $::env(FLAT_SDC)
+if {$reference_set eq "top"} {
+    trace remove execution source leave flat_cut_helper
+    if {$helper_loads == 0 || [dict size $register_cuts] == 0} {
+        give_up "$::env(FLAT_SDC) took no port reference from the mean-arrival helper, so FLAT_REFERENCE=top has nothing to cut"
+    }
+    dict for {clock counts} $register_cuts {
+        lassign $counts every cut
+        puts [format "Port reference of %s: %d of %d registers left out (partition copies and macros)" \
+            $clock $cut $every]
+    }
+}
+if {[array exists ::clock_arrival::chosen]} {
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        lassign [split $key ,] clock label
+        puts "Port reference of $clock ($reference_set registers): $label"
+    }
+}
 
 # Each partition bounds its crossings between clk_rx and clk_core to one
 # core period of data path and leaves their hold unchecked, in its own
@@ -185,7 +261,7 @@ foreach {check side} {setup max hold min} {
 # Worst paths
 file mkdir [file dirname $::env(FLAT_REPORT)]
 sta::redirect_file_begin $::env(FLAT_REPORT)
-puts "Flat timing of $top, mode $mode, corner $corner, clocks $::env(FLAT_CLOCKS)"
+puts "Flat timing of $top, mode $mode, corner $corner, clocks $::env(FLAT_CLOCKS), port reference over $reference_set registers"
 puts "$unannotated drivers unannotated, $partial partially, [llength $missing] of them with a load"
 report_checks -path_delay max -group_path_count 20 -format end
 report_checks -path_delay min -group_path_count 20 -format end

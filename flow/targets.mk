@@ -67,6 +67,10 @@ FLAT_SLACK_MIN_PS ?= 0
 # core period of its constraints in both modes
 FLAT_CROSSING_PS ?= 1017.25
 FLAT_CLOCKS ?= propagated
+# Registers over which the port budgets' reference is taken: top, those of
+# the top alone as in sign-off, where partitions and banks are macros; all,
+# the partitions' too
+FLAT_REFERENCE ?= top
 STA := sta -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: flat flat-all
@@ -79,7 +83,7 @@ flat:
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
 	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_SDC=$(FLAT_SDC) \
 	    FLAT_REPORT=$(FLAT_REPORT) FLAT_SLACK_MIN_PS=$(FLAT_SLACK_MIN_PS) FLAT_CROSSING_PS=$(FLAT_CROSSING_PS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
-	    $(STA) flow/flat_timing.tcl 2>&1 | tee $(LOGS)/flat_$(MODE)_$(CORNER).log
+	    FLAT_REFERENCE=$(FLAT_REFERENCE) $(STA) flow/flat_timing.tcl 2>&1 | tee $(LOGS)/flat_$(MODE)_$(CORNER).log
 
 # Run every mode and corner, each in its own session, and fail at the end
 flat-all:

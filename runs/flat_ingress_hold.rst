@@ -30,7 +30,87 @@ What was read
 
 So flat timing's ingress budget is referenced to an earlier register than
 sign-off's, and its hold misses at the ingress registers come from that
-reference, not from the layout. The register that the flat run chose was
-not printed, and no flat run with the top's own reference has been made.
-The flat misses stay listed as they are until one is; the flat script is
-unchanged.
+reference, not from the layout.
+
+Fix: the port reference over the top's own registers
+-----------------------------------------------------
+
+The flat script (``flow/flat_timing.tcl``) now cuts the helper's register
+list, each time the SDC loads the helper, to the registers outside the
+partition copies and outside the macros (the banks), which is the set that
+sign-off averages with the partitions and banks read as macros. The setting
+``FLAT_REFERENCE`` (``flow/targets.mk``) names the set: ``top`` (the
+default) or ``all`` (every register, as before). The script prints, for
+each clock, how many registers it left out and which reference register the
+SDC took, and it stops with "flat timing not judged" when the SDC takes no
+reference from the helper, since ``top`` would then cut nothing.
+
+Runs on the routed layouts of release 1.0 (commit cf35859; both netlists
+and extractions of that release), ``make flat`` at 2 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Reference over
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Verdict
+   * - func, FF
+     - all (release record)
+     - 257.7
+     - -61.0
+     - FAIL
+   * - func, FF
+     - all (this script, ``FLAT_REFERENCE=all``)
+     - 257.7
+     - -61.0
+     - FAIL
+   * - func, FF
+     - top
+     - 234.7
+     - -21.4
+     - FAIL
+   * - func, SS
+     - all (release record)
+     - -73.2
+     - -26.0
+     - FAIL
+   * - func, SS
+     - top
+     - -73.2
+     - 0.1
+     - FAIL (setup)
+   * - shift, FF
+     - all (release record)
+     - 627.0
+     - -61.0
+     - FAIL
+   * - shift, FF
+     - top
+     - 627.0
+     - -13.9
+     - FAIL
+   * - shift, SS
+     - all (release record)
+     - 358.9
+     - -22.3
+     - FAIL
+   * - shift, SS
+     - top
+     - 358.9
+     - 1.4
+     - PASS
+
+With ``top``, the script left out 19,520 of 29,228 clk_core registers and
+660 of 698 registers of each receive clock, and took
+``ingress[0].u_ingress.ingress_data[10]`` as the reference of clk_rx0
+(``u_ant0/u_fifo.flush_ack`` with ``all``). Flat hold at FF, -21.4 ps, now
+equals sign-off's hold of the same layout (-21.4 ps at FF on 19
+endpoints); the remaining misses are the layout's own: setup -73.2 ps at SS
+and hold at FF, which sign-off reports too.
+
+Bad input: ``tests/cases/flat/no_mean_reference.sdc``, a clock and one
+input delay without the helper, run with ``FLAT_REFERENCE=top`` on the
+same layouts, stops with "FAIL: flat timing not judged" and exit status 2
+from make.
