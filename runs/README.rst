@@ -408,3 +408,15 @@ the clock tree. Area is standard-cell area without taps.
      - none
      - 0 markers
      - 8,081.2 (sign-off)
+   * - `Flat timing at the receive inputs <flat_ingress_hold.rst>`_
+     - 8cdb8fc
+     - flat timing of release 1.0's layouts (commit cf35859) with the port
+       reference over the top's own registers: hold at FF -61.0 to -21.4 ps
+       (func) and -61.0 to -13.9 ps (shift), equal to sign-off's; setup
+       -73.2 ps at SS unchanged
+     - -73.2
+     - -644.5
+     - -21.4
+     -
+     -
+     -
