@@ -420,3 +420,14 @@ the clock tree. Area is standard-cell area without taps.
      -
      -
      -
+   * - `Top run of flow commit 1d9fe3f <top_run_1d9fe3f.rst>`_
+     - 1d9fe3f (checks at c99e747)
+     - both levels routed, whole sign-off: partition SIGNOFF PASS, top
+       SIGNOFF FAIL on a stale ir pending row only, open slack, clock slew
+       (5 pins), electrical (133 pins); clock and flat targets miss
+     - -7.0
+     - -9.1
+     - -0.7
+     - 0
+     - 0 markers
+     - 8,065.6 (sign-off)
