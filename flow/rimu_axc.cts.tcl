@@ -231,6 +231,12 @@ trim_banks $banks [expr {$register_target - $bank_lead}]
 # driver that misses the slew limit a stronger size
 repair_clock_slew $clock_slew_limit 0
 
+# Pad the gates that the second alignment left early once more, without
+# climbing. A gate that climbed twice, as antenna[0]'s merge gate did, can
+# overshoot: its 128 registers came at 517 ps at SS against the free
+# registers' 564 ps, and set the skew's early end.
+pad_gates clk_core 0
+
 # Legalize the tree's cells and hold them in place, so that the hold
 # buffers, which crowd the bank channels, do not push the trimmed leaves
 # away from their registers

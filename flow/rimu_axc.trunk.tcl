@@ -566,9 +566,9 @@ proc pad_gates {clock {climb 0}} {
 # of up to 108 um. Each net whose worst register or bank clock pin misses
 # the limit at SS on the placement's estimate gets a stronger driver, up to
 # the tree's BUFx16f. With split set, the registers of a net that BUFx16f
-# still misses are cut in two by their places (two-means), and the group
-# farther from the driver moves behind a BUFx16f of its own at its centre;
-# a group can be cut again in a later round. Clock gates, buffers and
+# still misses are cut in two by their places (two-means), and each group
+# moves behind a BUFx16f of its own at its centre; a group can be cut again
+# in a later round. Clock gates, buffers and
 # partition pins stay on their net: in a clock tree trial that moved them
 # too, the gates behind the new buffers came late and the skew rose from
 # 106 to 219 ps at SS. The trunk is left as built.
@@ -672,7 +672,8 @@ proc repair_clock_slew {limit split} {
                     lappend centres [list [expr {$sx / $n}] [expr {$sy / $n}]]
                 }
             }
-            # Buffer the group whose centre lies farther from the driver
+            # The group whose centre lies farther from the driver; a net whose
+            # loads are all registers of that group is left as it is
             lassign [$driver getLocation] dx dy
             set far -1
             set far_d -1
@@ -686,20 +687,27 @@ proc repair_clock_slew {limit split} {
             }
             set group [lindex $groups $far]
             if {[llength $group] == [llength $registers] && [llength $registers] == [llength $loads]} continue
-            incr added
-            set buffer [odb::dbInst_create $block $trunk_master clock_slew_buffer$added]
-            lassign [lindex $centres $far] cx cy
-            place_on_row $buffer [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]
-            $buffer setPlacementStatus PLACED
-            set output [odb::dbNet_create $block clock_slew_net$added]
-            $output setSigType CLOCK
-            foreach point $group {
-                set iterm [lindex $point 2]
-                $iterm disconnect
-                $iterm connect $output
+            # Put each group behind a buffer of its own, so that neither
+            # comes a stage behind the other: with the far group alone
+            # buffered, one gate's 41 registers spread over 64 ps at SS
+            foreach index {0 1} {
+                set group [lindex $groups $index]
+                if {![llength $group]} continue
+                incr added
+                set buffer [odb::dbInst_create $block $trunk_master clock_slew_buffer$added]
+                lassign [lindex $centres $index] cx cy
+                place_on_row $buffer [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]
+                $buffer setPlacementStatus PLACED
+                set output [odb::dbNet_create $block clock_slew_net$added]
+                $output setSigType CLOCK
+                foreach point $group {
+                    set iterm [lindex $point 2]
+                    $iterm disconnect
+                    $iterm connect $output
+                }
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $output
             }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $output
             incr changed
         }
         puts [format "clock slew: round %d, %d clock nets with registers over %.0f ps at SS, %d drivers upsized and %d buffers added so far" \
