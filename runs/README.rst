@@ -431,3 +431,14 @@ the clock tree. Area is standard-cell area without taps.
      - 0
      - 0 markers
      - 8,065.6 (sign-off)
+   * - `Gate alignment trials B0 to T3 <top_clock_alignment.rst>`_
+     - 540ce57 (T2)
+     - clock tree on one placement, stopped before repair; skew at SS on
+       the estimate 110.3 (B0), 105.7 (T1), 89.8 (T2, taken), 141.9 (T3,
+       rejected); insertion 628.9 to 685.0 ps, over 595 in every trial
+     - -150.1
+     - -6,873.1
+     - -86.2
+     -
+     -
+     -
