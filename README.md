@@ -9,7 +9,7 @@ level (`rimu_axc`: 16 `fakeram_256x128` banks, ring writers, read scheduler,
 register port) with one hardened partition (`rimu_ant`: one antenna's
 ingress, FIFO, resampler and packer) placed four times.
 
-![Routed and repaired top level around the 58% partition, before fill (top run of commit fbef1f6, record of the top probe route, repair and final route): partitions (green) flush south, banks (grey) beside them, writers over the partitions, scheduler, output stage and register file north of the centre](runs/images/rimu_axc_5_4_repair.png)
+![Routed top level around the 58% partition, before fill (top run of flow commit 1d9fe3f, record of that run): partitions (green) flush south, banks (grey) beside them, writers over the partitions, scheduler, output stage and register file north of the centre](runs/images/rimu_axc_1d9fe3f.png)
 
 Release 1.0 is commit cf35859 (release 1.0 record): `make signoff` from a
 fresh clone rebuilt both levels and gave SIGNOFF PASS for the partition
@@ -21,12 +21,14 @@ sign-off run at the 58% outline gives SIGNOFF PASS with 27 checks passed
 from an empty build folder at commit 5b23590 gave the same layout and
 the same verdict and figures, as did a second rebuild at commit 6c954be
 (SIGNOFF PASS, 28 passed). The top `rimu_axc` is routed around that
-partition to zero router violations (top run of commit fbef1f6, record of
-the top probe route, repair and final route), and its whole sign-off run
-gives SIGNOFF OPEN (26 passed, commit 225be15): setup -42.8 ps at SS, hold
--29.3 ps at FF, 285 slew pins, clock slew at TT on 47 pins and IR drop
-1.70% on VDD miss, and stand in signoff/pending; every other check
-passes. The project
+partition to zero router violations (top run of flow commit 1d9fe3f,
+record of that run), and its whole sign-off run (checks at commit c99e747)
+gives SIGNOFF FAIL with 25 checks passed: the ir group failed only because
+its pending row no longer had a miss under it (the row is removed since
+commit 1abdacc, and static drop is within the limit on the top's own
+grid); setup -7.0 ps at SS on 2 endpoints, hold -0.7 ps at FF on 6, 133
+slew pins and clock slew at TT on 5 pins miss, and stand in
+signoff/pending; every other check passes. The project
 needs the machine's `signoff`
 command; only its SIGNOFF PASS counts as signed off.
 
@@ -99,9 +101,28 @@ Closed, each by the runs named in the records:
   offset in the schedule, and the partition's arrival figures for each
   corner (clock targets record).
 
-Open at the top (record of the top probe route, repair and final route,
-the release 1.0 record, and the record of the top clock tree on fast
-buffers):
+Open at the top (record of the top run of flow commit 1d9fe3f, record of
+the top probe route, repair and final route, the release 1.0 record, and
+the record of the top clock tree on fast buffers):
+
+- The top run of flow commit 1d9fe3f (the top's own grid, clock slew
+  repair in the tree stage, two post-route repair rounds; built at 13
+  threads, each route converging in about 56 minutes) gives SIGNOFF FAIL
+  on the stale ir row alone, with slack open (setup -7.0 ps at SS on 2
+  endpoints, hold -0.7 ps at FF on 6), electrical open (133 slew pins at
+  SS, worst 0.546 ns) and clock slew open (162.9 ps at TT on 5 pins). Its
+  clock targets miss skew (124.1 ps at SS; 96.0 ps at FF passes),
+  insertion (658.8 ps at SS) and the bank offset at SS (22.6 ps off,
+  tolerance 20); flat timing misses setup at SS (-7.0 ps), hold at FF
+  (-1.3 ps in func, -13.6 ps in shift at `u_frame.strobe`, not read);
+  scan shift, four-state, area (hold buffers 3.90%, SLVT 12.48%) and
+  floorplan targets (50.8%) pass. The partitions' own latest registers
+  reach 606.2 ps at SS, over the 595 ps insertion limit, since the trunk
+  brings their pins at 268.5 to 284.4 ps: insertion needs a faster trunk.
+- The clock tree stage now buffers both halves of a split leaf and pads
+  the gates once more after its last slew repair (commit 540ce57, gate
+  alignment trials record): skew 110.3 to 89.8 ps at SS on the placement's
+  estimate of the same placement; no layout with it has been routed.
 
 - Release 1.0's top (commit cf35859, routed to zero violations in 72
   minutes) gives SIGNOFF OPEN with 25 checks passed: setup -73.2 ps at SS
