@@ -588,11 +588,14 @@ u_antN``), after the SDC. The top's constraints name no crossing inside a
 partition, so give each receive clock the partition's crossing exceptions
 (``set_max_delay 1017.25 -ignore_clock_latency`` and ``set_false_path
 -hold`` between ``clk_rxN`` and ``clk_core``, both ways), as ``make flat``
-does. Note that a flat run picks each budget's reference register from
-every register of the clock, the partitions' own included, while sign-off
-leaves the partitions out. The receive inputs are then referenced about
-100 ps ahead of the top's ingress registers, which is where flat timing
-finds its worst hold paths (Flat timing at the receive inputs: reading).
+does. Note that the mean-arrival helper, run flat, picks each budget's
+reference register from every register of the clock, the partitions' own
+included, while sign-off leaves the partitions and banks out. The receive
+inputs are then referenced about 100 ps ahead of the top's ingress
+registers. ``make flat`` therefore cuts the helper's register list to the
+top's own registers (``FLAT_REFERENCE=top``, the default), which on
+release 1.0's layouts took flat hold at FF from -61.0 to -21.4 ps, equal to
+sign-off's (Flat timing at the receive inputs: reading).
 
 Figures on the typical SRAM view
 --------------------------------
