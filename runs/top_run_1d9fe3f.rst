@@ -57,7 +57,13 @@ Sign-off (``signoff run signoff/rimu_axc.toml --record``)
 slack, clocks, electrical``. The ir group failed only on its pending row:
 "nothing fails under the pending row rimu_axc:ir:drop/VDD: remove the row";
 static drop is within the limit on the top's own grid. The row is removed
-in the commit that carries this record.
+in the commit that carries this record. A run of the ir group alone
+afterwards (``signoff run signoff/rimu_axc.toml --only ir -j 6 --out
+build/signoff/rimu_axc_ir``, commit e6073ac, same layout) passed: drop
+0.906% on VDD and 0.957% on VSS (limit 1.5%), the worst at
+``clk_core_split_buffer21``, against 1.70% on release 1.0's grid; the own
+analysis of the new grid on run fbef1f6's cells had given 0.89% and 0.93%
+(top power grid record).
 
 - slack: setup -7.0 ps at SS on 2 of 22,752 endpoints
   (``u_regfile.ring[0].size[4]`` to antenna[0]'s writer pointer

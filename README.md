@@ -25,8 +25,8 @@ partition to zero router violations (top run of flow commit 1d9fe3f,
 record of that run), and its whole sign-off run (checks at commit c99e747)
 gives SIGNOFF FAIL with 25 checks passed: the ir group failed only because
 its pending row no longer had a miss under it (the row is removed since
-commit 1abdacc, and static drop is within the limit on the top's own
-grid); setup -7.0 ps at SS on 2 endpoints, hold -0.7 ps at FF on 6, 133
+commit 1abdacc; the ir group run alone then passed, 0.906% on VDD and
+0.957% on VSS, on the top's own grid); setup -7.0 ps at SS on 2 endpoints, hold -0.7 ps at FF on 6, 133
 slew pins and clock slew at TT on 5 pins miss, and stand in
 signoff/pending; every other check passes. The project
 needs the machine's `signoff`
