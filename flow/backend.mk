@@ -71,15 +71,27 @@ $(BUILD)/5_3_route.odb: $(BUILD)/5_2_global_route.odb $(STAMPS)/route
 # 5_4_repair from that round's routed database, with no cell added, moved
 # or resized and nothing routed again.
 REPAIR_ROUNDS ?= 1
+# How the second round routes its changes, and its clock slew limit (flow/rimu_axc.repair.tcl)
+REPAIR_ROUND2_REROUTE ?= all
+REPAIR_ROUND2_CLOCK_SLEW_PS ?= 0
 SWAP_STAGE ?= 0
 REPAIR_LAST := $(if $(filter 1,$(SWAP_STAGE)),5_4_round2,5_4_repair)
+ifeq ($(REPAIR_ROUNDS),2)
+# The first round, from the probe route, and the second, from the first
+# round's route, each a target of its own, so that a change of the second
+# round's settings starts from the first round's database
+$(call stamp,repair2,REPAIR_ROUND2_REROUTE REPAIR_ROUND2_CLOCK_SLEW_PS,$(REPAIR_SCRIPT) flow/extract.tcl)
+$(BUILD)/5_4_round1.odb: $(BUILD)/5_3_route.odb $(STAMPS)/repair
+	EXTRACT_INPUT=5_3_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log
+	REPAIR_OUTPUT=5_4_round1 $(OPENROAD) $(REPAIR_SCRIPT) 2>&1 | tee $(LOGS)/5_4_round1.log
+
+$(BUILD)/$(REPAIR_LAST).odb: $(BUILD)/5_4_round1.odb $(STAMPS)/repair $(STAMPS)/repair2
+	EXTRACT_INPUT=5_4_round1 $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_4_round1_extract.log
+	REPAIR_INPUT=5_4_round1 REPAIR_OUTPUT=$(REPAIR_LAST) REPAIR_REROUTE=$(REPAIR_ROUND2_REROUTE) \
+	    REPAIR_CLOCK_SLEW_PS=$(REPAIR_ROUND2_CLOCK_SLEW_PS) $(OPENROAD) $(REPAIR_SCRIPT) 2>&1 | tee $(LOGS)/$(REPAIR_LAST).log
+else
 $(BUILD)/$(REPAIR_LAST).odb: $(BUILD)/5_3_route.odb $(STAMPS)/repair
 	EXTRACT_INPUT=5_3_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log
-ifeq ($(REPAIR_ROUNDS),2)
-	REPAIR_OUTPUT=5_4_round1 $(OPENROAD) $(REPAIR_SCRIPT) 2>&1 | tee $(LOGS)/5_4_round1.log
-	EXTRACT_INPUT=5_4_round1 $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_4_round1_extract.log
-	REPAIR_INPUT=5_4_round1 REPAIR_OUTPUT=$(REPAIR_LAST) $(OPENROAD) $(REPAIR_SCRIPT) 2>&1 | tee $(LOGS)/$(REPAIR_LAST).log
-else
 	$(OPENROAD) $(REPAIR_SCRIPT) 2>&1 | tee $(LOGS)/5_4_repair.log
 endif
 

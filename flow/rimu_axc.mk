@@ -91,6 +91,13 @@ export REPAIR_ROUNDS := 2
 # lost. The margins are those losses and about 5 ps and 2 ps more.
 export REPAIR_SETUP_MARGIN_PS := 15
 export REPAIR_HOLD_MARGIN_PS := 5
+# The second round routes again only the nets that it touches, so that
+# every other net keeps the wire that its repair judged, and it upsizes the
+# drivers of clock nets over 60 ps at SS on the routed wires, the limit that
+# the clock tree stage meets on the placement's estimate (sign-off's 60 ps
+# at TT, taken at SS)
+REPAIR_ROUND2_REROUTE := touched
+REPAIR_ROUND2_CLOCK_SLEW_PS := 60
 REPAIR_LEVEL_SETTINGS := GR_SETUP_PASSES SETUP_MARGIN_PS REPAIR_ROUNDS REPAIR_SETUP_MARGIN_PS
 # The last setup, hold and slew misses of the second round's route are
 # repaired by threshold-voltage swaps on its routed database (flow/swap.tcl),
