@@ -138,12 +138,23 @@ repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN_PS)
 report_slack ${output}_estimate
 
 # Lock every cell that the repair left as it was, and legalize the rest
+# A resized cell that the clock tree stage fixed (FIRM: the trunk and the
+# tree's buffers) is freed for the legalization and fixed again after it:
+# left FIRM, the larger clock drivers of the second round stayed over their
+# neighbours (DPL-0033 on 16 cells, flow commit 0569ad4)
 set locked {}
+set refirm {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} continue
     lassign [dict get $before $name] location master status
-    if {$master ne [[$inst getMaster] getName]} continue
+    if {$master ne [[$inst getMaster] getName]} {
+        if {$status eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+            lappend refirm $inst
+        }
+        continue
+    }
     if {$status eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -153,6 +164,10 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+foreach inst $refirm {
+    $inst setPlacementStatus FIRM
+}
+puts "Repair: [llength $refirm] resized fixed cells legalized and fixed again"
 check_placement -verbose
 
 set changed 0
