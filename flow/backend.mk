@@ -79,7 +79,10 @@ REPAIR_LAST := $(if $(filter 1,$(SWAP_STAGE)),5_4_round2,5_4_repair)
 ifeq ($(REPAIR_ROUNDS),2)
 # The first round, from the probe route, and the second, from the first
 # round's route, each a target of its own, so that a change of the second
-# round's settings starts from the first round's database
+# round's settings starts from the first round's database. Where the second
+# round's router stops on a pin without an access point (DRT-1231), the
+# round runs again, at most three times, with that pin's net routed again
+# too (flow/rimu_axc.repair.tcl).
 $(call stamp,repair2,REPAIR_ROUND2_REROUTE REPAIR_ROUND2_CLOCK_SLEW_PS,$(REPAIR_SCRIPT) flow/extract.tcl)
 $(BUILD)/5_4_round1.odb: $(BUILD)/5_3_route.odb $(STAMPS)/repair
 	EXTRACT_INPUT=5_3_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log
@@ -87,8 +90,17 @@ $(BUILD)/5_4_round1.odb: $(BUILD)/5_3_route.odb $(STAMPS)/repair
 
 $(BUILD)/$(REPAIR_LAST).odb: $(BUILD)/5_4_round1.odb $(STAMPS)/repair $(STAMPS)/repair2
 	EXTRACT_INPUT=5_4_round1 $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_4_round1_extract.log
-	REPAIR_INPUT=5_4_round1 REPAIR_OUTPUT=$(REPAIR_LAST) REPAIR_REROUTE=$(REPAIR_ROUND2_REROUTE) \
-	    REPAIR_CLOCK_SLEW_PS=$(REPAIR_ROUND2_CLOCK_SLEW_PS) $(OPENROAD) $(REPAIR_SCRIPT) 2>&1 | tee $(LOGS)/$(REPAIR_LAST).log
+	rm -f $(BUILD)/$(REPAIR_LAST)_access.txt
+	for attempt in 1 2 3; do \
+	    if REPAIR_INPUT=5_4_round1 REPAIR_OUTPUT=$(REPAIR_LAST) REPAIR_REROUTE=$(REPAIR_ROUND2_REROUTE) \
+	        REPAIR_CLOCK_SLEW_PS=$(REPAIR_ROUND2_CLOCK_SLEW_PS) $(OPENROAD) $(REPAIR_SCRIPT) 2>&1 \
+	        | tee $(LOGS)/$(REPAIR_LAST).log; then exit 0; fi; \
+	    cp $(LOGS)/$(REPAIR_LAST).log $(LOGS)/$(REPAIR_LAST)_attempt$$attempt.log; \
+	    pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/$(REPAIR_LAST).log | tail -n 1); \
+	    if [ -z "$$pin" ]; then exit 1; fi; \
+	    echo "repair: attempt $$attempt stopped on $$pin without access (DRT-1231); its net is routed again"; \
+	    echo "$$pin" >> $(BUILD)/$(REPAIR_LAST)_access.txt; \
+	done; exit 1
 else
 $(BUILD)/$(REPAIR_LAST).odb: $(BUILD)/5_3_route.odb $(STAMPS)/repair
 	EXTRACT_INPUT=5_3_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log

@@ -230,6 +230,37 @@ if {$reroute eq "all"} {
         }
     }
     puts "Repair: $neighbours row neighbours of the changed cells"
+
+    # Pins on which an earlier attempt of this round stopped without an
+    # access point (DRT-1231), one a line, as the stage's recipe collects
+    # them from the router's error: their nets' wires are taken off too.
+    # The second round of flow commit a42601d stopped so in its router's
+    # third pass, on a scan input whose cell no change had touched.
+    set access_file $build/${output}_access.txt
+    if {[file exists $access_file]} {
+        set channel [open $access_file]
+        set lines [split [string trim [read $channel]] \n]
+        close $channel
+        foreach line $lines {
+            # The router prints the name as the database holds it, with
+            # its brackets escaped
+            set pin [string trim $line]
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                puts "Error: repair: no cell for the pin $pin in $access_file"
+                exit 1
+            }
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                puts "Error: repair: no net on the pin $pin in $access_file"
+                exit 1
+            }
+            set net [$iterm getNet]
+            dict set touched [$net getName] $net
+            puts "Repair: pin $pin without access in an earlier attempt, net [$net getName] touched"
+        }
+    }
 }
 
 # Guides for the nets that the repair changed; the others keep theirs
