@@ -474,3 +474,17 @@ the clock tree. Area is standard-cell area without taps.
      - 0
      - 0 markers
      -
+   * - `Rebuild; second round routed where it changed <top_run_a42601d.rst>`_
+     - c6018cf
+     - both levels rebuilt from an empty build folder: partition SIGNOFF
+       PASS as before; top to its first repair round's route (-111.1 ps at
+       SS, -22.1 ps at FF, one endpoint under -37.1); the second round
+       (touched nets only, clock drivers upsized) met +15.1 ps and +5.0
+       ps on its estimate and stopped once on DPL-0033 and once in its
+       router on DRT-1231; not signed off
+     - -111.1
+     -
+     - -22.1
+     - 0
+     - 0 markers (round 1)
+     -

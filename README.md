@@ -20,7 +20,9 @@ sign-off run at the 58% outline gives SIGNOFF PASS with 27 checks passed
 (partition at 58% record, commit d417733), and the same run on its rebuild
 from an empty build folder at commit 5b23590 gave the same layout and
 the same verdict and figures, as did a second rebuild at commit 6c954be
-(SIGNOFF PASS, 28 passed). The top `rimu_axc` is routed around that
+(SIGNOFF PASS, 28 passed), and a third at commit 56c2f14 (SIGNOFF PASS, 27
+passed; record of the rebuild with the second round routed where it
+changed). The top `rimu_axc` is routed around that
 partition to zero router violations (top run of flow commit 21599ac,
 record of that run, with the threshold-voltage swap stage on its routed
 database), and its whole sign-off run at commit 21599ac gives SIGNOFF FAIL
@@ -105,6 +107,23 @@ Open at the top (record of the top run of flow commit 1d9fe3f, record of
 the top probe route, repair and final route, the release 1.0 record, and
 the record of the top clock tree on fast buffers):
 
+- The top rebuilt from an empty build folder at flow commits 0569ad4 to
+  c6018cf (record of the rebuild with the second round routed where it
+  changed): the second repair round now routes again only the nets of the
+  cells that it changes and of their row neighbours, so that the other
+  nets keep the wires that its repair judged (on the routed partition its
+  estimate and the routed extraction agreed within 0.5 ps), and it
+  upsizes the drivers of clock nets over 60 ps at SS on the routed wires
+  (26 on this layout, up to 326.3 ps). Its first round's route came out
+  at -111.1 ps of setup at SS on one endpoint (-37.1 ps the next) and
+  -22.1 ps of hold at FF; the second round met +15.1 ps and +5.0 ps on its
+  estimate, then stopped on overlapping fixed clock drivers (DPL-0033,
+  fixed in a42601d) and in its router's third pass on a pin without an
+  access point (DRT-1231, on a net no change had touched; the round now
+  routes that net again and runs once more, c6018cf). Its second attempt
+  had not ended when this status was written; the swap, finish, sign-off
+  and checks of this rebuild have not run, so the figures below remain
+  those of flow commit 21599ac.
 - The top run of flow commit 21599ac (gate alignment, repair margins 15
   ps setup and 5 ps hold, threshold-voltage swap stage; record of that
   run): sign-off as above. Each repair round still lost 56 to 66 ps of
@@ -230,7 +249,7 @@ levels. It takes about 20 minutes on 15 cores.
 | `make LEVEL=rimu_axc ROUTE_PASSES=N route` | the top's probe route of N router passes (1 by default, 0 for no limit); its repair stage routes the whole top again with no limit |
 | `make LEVEL=... BUILD_ROOT=DIR ...` | the stages in a folder of their own under DIR, for a trial |
 | `make LEVEL=... tcl TCL=script` | an OpenROAD script of your own in the level's settings, with no stage built |
-| `make LEVEL=... repair` | the slew, capacitance and hold repair on the extracted route, a stage of every level's default chain before the fill; at the top two rounds, the last writing `5_4_round2`, then a threshold-voltage swap on that routed database (`flow/swap.tcl`: setup, hold to a 3 ps margin and slew, with no wire moved) |
+| `make LEVEL=... repair` | the slew, capacitance and hold repair on the extracted route, a stage of every level's default chain before the fill; at the top two rounds, the first routing the whole top again from its guides, the second only the nets of the cells it changes and of their row neighbours (with the drivers of clock nets over 60 ps at SS upsized, and run again, at most three times, with the net of a pin that the router finds without an access point), writing `5_4_round2`, then a threshold-voltage swap on that routed database (`flow/swap.tcl`: setup, hold to a 3 ps margin and slew, with no wire moved) |
 | `make LEVEL=... layout-picture` | a picture of the streamed layout into `runs/images/` (of a GDS that exists; it builds nothing) |
 | `make trial` | trial synthesis of the partition at 8, 9 and 10 systolic cells |
 | `make LEVEL=... picture PICTURE_STAGE=...` | the layout picture of a built stage into `runs/images/` (it builds nothing) |
