@@ -82,15 +82,17 @@ ifeq ($(REPAIR_ROUNDS),2)
 # round's settings starts from the first round's database. Where the second
 # round's router stops on a pin without an access point (DRT-1231), the
 # round runs again, at most three times, with that pin's net routed again
-# too (flow/rimu_axc.repair.tcl).
+# too (flow/rimu_axc.repair.tcl). The list of such pins belongs to the first
+# round's database: a new first round empties it, and a later call of the
+# second round on the same first round starts with the pins found before.
 $(call stamp,repair2,REPAIR_ROUND2_REROUTE REPAIR_ROUND2_CLOCK_SLEW_PS,$(REPAIR_SCRIPT) flow/extract.tcl)
 $(BUILD)/5_4_round1.odb: $(BUILD)/5_3_route.odb $(STAMPS)/repair
 	EXTRACT_INPUT=5_3_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log
 	REPAIR_OUTPUT=5_4_round1 $(OPENROAD) $(REPAIR_SCRIPT) 2>&1 | tee $(LOGS)/5_4_round1.log
+	rm -f $(BUILD)/$(REPAIR_LAST)_access.txt
 
 $(BUILD)/$(REPAIR_LAST).odb: $(BUILD)/5_4_round1.odb $(STAMPS)/repair $(STAMPS)/repair2
 	EXTRACT_INPUT=5_4_round1 $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_4_round1_extract.log
-	rm -f $(BUILD)/$(REPAIR_LAST)_access.txt
 	for attempt in 1 2 3; do \
 	    if REPAIR_INPUT=5_4_round1 REPAIR_OUTPUT=$(REPAIR_LAST) REPAIR_REROUTE=$(REPAIR_ROUND2_REROUTE) \
 	        REPAIR_CLOCK_SLEW_PS=$(REPAIR_ROUND2_CLOCK_SLEW_PS) $(OPENROAD) $(REPAIR_SCRIPT) 2>&1 \
