@@ -121,6 +121,27 @@ How the round-2 runs came about
   the command of the stage's recipe and the access list that the recipe
   would have written from that log.
 
+- Flow commit d56a594 keeps the access list across calls of the second
+  round on the same first round (the first round's recipe empties it), so
+  that a later ``make LEVEL=rimu_axc THREADS=13 gds`` on this build starts
+  the second round with the pin found here rather than meeting it again
+  after an hour.
+
+Reading: clock slew on the routed wires
+---------------------------------------
+
+The second round's survey (``logs/5_4_round2.log``) found 26 clock nets
+over 60 ps at SS on the first round's extraction. The worst are upper
+levels of the tree and the trunk, not leaves: ``clknet_3_4_1_clk_core``
+326.3 ps, ``clknet_3_5_0_clk_core`` 216.2 ps, ``clk_trunk_root_net``
+190.7 ps, ``clknet_3_5_1_clk_core`` 197.6 ps, ``clk_core_split_net21``
+175.6 ps, ``clknet_3_5_0_clk_reg`` 148.9 ps; every driver was already a
+BUFx16f. A net whose slew the clock tree stage held under 60 ps on the
+placement's estimate and that reaches 190 to 330 ps routed is slow in its
+wire, so one size up in its driver helps little there. Wider and spaced
+wires (a non-default rule) on these upper-level nets, or a shorter
+segment between buffers, act on the cause; neither has been tried.
+
 Not done in this run
 --------------------
 
