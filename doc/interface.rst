@@ -255,7 +255,8 @@ Partition registers
 -------------------
 
 Addresses are byte addresses on ``cfg_addr``. Bits 1:0 are ignored. An
-unmapped address reads zero and ignores writes.
+unmapped address reads zero and ignores writes. Bits outside the listed
+fields read as zero, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +274,8 @@ unmapped address reads zero and ignores writes.
    * - 0x04
      - ``ANT_STATUS``
      - RO
-     - 4:0 FIFO level seen by the read side, 8 flush in progress
+     - 4:0 FIFO level seen by the read side (zero from the second cycle of a
+       flush), 8 flush in progress
      - 0
    * - 0x08
      - ``DROP_COUNT``
@@ -339,7 +341,8 @@ Top registers
 Addresses are byte addresses on ``reg_addr``. Bits 1:0 are ignored. An
 unmapped address reads zero and ignores writes. Addresses from 0x1000 reach
 the registers of partition ``a = reg_addr[9:8]`` at ``cfg_addr =
-reg_addr[7:0]``, for ``reg_addr`` from 0x1000 to 0x13FF.
+reg_addr[7:0]``, for ``reg_addr`` from 0x1000 to 0x13FF. Bits outside the
+listed fields read as zero, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1

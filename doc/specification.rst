@@ -386,7 +386,10 @@ reset.
 
 The write side drops and counts every sample until its clear. While the read
 side holds, ``DROP_COUNT`` keeps its value, or reads zero after a receive
-reset, and the level in ``ANT_STATUS`` reads zero.
+reset, and the level in ``ANT_STATUS`` reads zero from the second cycle of
+the hold. The level follows the flush bit one cycle late, so the first cycle
+of the hold shows the flush bit with the last level, and the first cycle
+after it still shows a level of zero.
 
 The flush bound in the interface document (Rimu-AXC interface, Resets) is
 derived from the depths of these crossings. A level that crosses through
