@@ -300,9 +300,13 @@ fields read as zero, and writes to them are ignored.
      - 0
 
 A write to ``M``, ``TRIM`` or the enable takes effect at the carrier's next
-sample. Enabling a carrier clears its phase, trim fraction and relief count.
-Disabling it sends a loss beat for it. A write to ``ANT_CTRL`` clears every
-carrier's phase and trim fraction. A write to ``ANT_CTRL`` or to a
+sample. Only the setting in force when that sample is read from the FIFO
+counts, so a pair of writes that restores the enable before then does
+nothing. Enabling a carrier clears its phase, trim fraction and relief count.
+Disabling it sends a loss beat for it with that sample. A write to
+``ANT_CTRL`` clears every carrier's phase and trim fraction when the sample
+in progress is finished, and the new ``L`` acts at once on the outputs that
+this sample has still to make. A write to ``ANT_CTRL`` or to a
 coefficient while carriers are enabled changes the values of outputs that
 are in the array during the 16 cycles after the write, which may then mix
 the old and the new filter. The count, order and markers of the beats are
