@@ -234,10 +234,16 @@ systolic array comes later than the cycle in which the partition's own
 ``pk_mark`` and ``pk_mark_pos`` are zero.
 
 A loss beat is sent for a carrier when a sample of that carrier was dropped
-by the FIFO (sent ahead of the carrier's next sample), when the carrier is
-disabled, and for all four carriers when the receive side was reset. If the
-partial word that a loss beat discards held the marked sample, the mark is
-lost too, and the ring waits for the next strobe.
+by the FIFO and the carrier is enabled when its next sample is read (sent
+ahead of that sample), when the carrier is disabled, and for all four
+carriers when the receive side was reset. If the partial word that a loss
+beat discards held the marked sample, the mark is lost too, and the ring
+waits for the next strobe.
+
+A slip beat belongs to the output whose extra step brought the carrier's
+relief count to ``M``. It comes after the data beats of every word that the
+carrier completed before that output and ahead of the data beats of every
+later word, except that the word holding that output may come first.
 
 Partition configuration port
 ----------------------------
