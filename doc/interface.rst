@@ -411,12 +411,14 @@ listed fields read as zero, and writes to them are ignored.
    * - 0x0118 + 32r
      - ``RING_STATUS[r]``
      - RO
-     - 0 anchored, 15:8 loss events, 23:16 overruns (both wrapping)
+     - 0 anchored, 15:8 loss events, 23:16 overruns (both wrapping). Loss
+       beats are counted whether or not the ring is enabled.
      - 0
    * - 0x011C + 32r
      - ``RING_WINDOWS[r]``
      - RO
-     - 15:0 windows started, wrapping
+     - 15:0 windows started, wrapping. A window counts when the ring starts
+       it, so a window cut before its first word is counted.
      - 0
 
 Rings
@@ -433,8 +435,9 @@ ring.
 A ring is anchored by the mark of a data beat. The anchor is the ring's
 sample index of the marked sample, ``A = 4 * w + pk_mark_pos``. A ring
 becomes unanchored after a loss beat, an overrun, when it is disabled, and
-at a core reset. An unanchored ring issues no windows and takes the next
-mark as its anchor at once.
+at a core reset. A loss beat, like an overrun or a disable, cuts the window
+in progress. An unanchored ring issues no windows and takes the next mark as
+its anchor at once.
 
 Windows
 -------
