@@ -494,8 +494,10 @@ and ``fft_ready`` are both high. While ``fft_valid`` is high and
 ``fft_ready`` low, ``fft_data``, ``fft_tag`` and ``fft_sos`` stay unchanged.
 Words of one ring come in order. Words of different rings are interleaved in
 an order that is not specified. The block delivers one word per cycle while
-``fft_ready`` is high and rings have words to read. ``fft_valid`` is low
-while the ``clk_core`` logic is in reset.
+``fft_ready`` is high and rings have words to read, less one cycle at every
+window that starts inside a word. Such a window (``B_i`` not a multiple of
+four) takes one extra read, a fill read, which makes no output word.
+``fft_valid`` is low while the ``clk_core`` logic is in reset.
 
 Frame strobe
 ------------
