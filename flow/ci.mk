@@ -3,11 +3,11 @@
 CI_OUT := build/ci
 CI_JOBS ?= 3
 
-.PHONY: ci ci-models ci-fourstate ci-function-ant ci-function-axc ci-flow-ant ci-early-axc
+.PHONY: ci ci-models ci-fourstate ci-flat ci-function-ant ci-function-axc ci-flow-ant ci-early-axc
 
 # Run the four groups side by side, each with its own output folder
 ci:
-	$(MAKE) -j4 --no-print-directory ci-models ci-fourstate ci-function-ant ci-function-axc ci-flow-ant ci-early-axc
+	$(MAKE) -j4 --no-print-directory ci-models ci-fourstate ci-flat ci-function-ant ci-function-axc ci-flow-ant ci-early-axc
 	@echo "ci: every check passed"
 
 ci-models:
@@ -15,6 +15,9 @@ ci-models:
 
 ci-fourstate:
 	BUILD=$(CURDIR)/$(CI_OUT)/fourstate bash tests/fourstate/run.sh
+
+ci-flat:
+	BUILD=$(CURDIR)/$(CI_OUT)/flat bash tests/flat/run.sh
 
 ci-function-ant:
 	signoff run signoff/rimu_ant.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/rimu_ant_function

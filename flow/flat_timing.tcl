@@ -22,7 +22,7 @@ proc judge {passed label detail} {
 
 foreach name {FLAT_MODE FLAT_CORNER FLAT_TOP FLAT_PARTITION FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST
         FLAT_TOP_SPEF FLAT_PARTITION_SPEF FLAT_SDC FLAT_REPORT FLAT_SLACK_MIN_PS FLAT_CROSSING_PS FLAT_CLOCKS
-        FLAT_REFERENCE MACROS} {
+        FLAT_REFERENCE FLAT_GATE_DIR MACROS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         give_up "setting $name is missing"
     }
@@ -47,12 +47,30 @@ puts "Flat timing of $top, mode $mode, corner $corner, clocks $::env(FLAT_CLOCKS
 # Read the kit's Liberty of the corner. The partition's own timing views
 # stay out, so that it is timed from its netlist.
 source flow/libraries.tcl
+source flow/clock_gates.tcl
 set kit_corner [string toupper $corner]
 suppress_msg 1212
 suppress_msg 1111
+
+# Read the clock gates from copies whose clock arc holds at any SE. With the
+# kit's view and test_mode held at 1, as in the shift mode, no rising edge
+# passes a gate, and every register behind one goes untimed.
+set gate_libs {}
 foreach file [concat [cell_libs $kit_corner] $macro_libs] {
+    if {[string match *_SEQ_* [file tail $file]]} {
+        set copy [file normalize [file join $::env(FLAT_GATE_DIR) [file tail $file]]]
+        if {[catch {write_gate_liberty $file $copy} gates]} {
+            give_up $gates
+        }
+        puts "Wrote $copy, [llength $gates] clock gates made unconditional"
+        lappend gate_libs $copy
+        set file $copy
+    }
     puts "Reading $file"
     read_liberty $file
+}
+if {[llength $gate_libs] == 0} {
+    give_up "no cell Liberty of the corner holds the clock gates"
 }
 
 # Link the top with the partition's netlist
@@ -78,23 +96,38 @@ foreach instance $instances {
     puts "$instance: $partition with $inside cells"
 }
 
-# Refuse black boxes, which would drop their paths. Tap and fill cells have
-# no timing view, so they may stay in a netlist.
+# Refuse black boxes, which would drop their paths, and clock gates linked
+# to a kit view. Tap and fill cells have no timing view, so they may stay
+# in a netlist.
 set unknown {}
 set physical 0
+set gate_count 0
+set stock_gates {}
 foreach cell [get_cells -hierarchical *] {
-    if {![$cell is_leaf] || [$cell liberty_cell] ne "NULL"} continue
+    if {![$cell is_leaf]} continue
     set reference [get_property $cell ref_name]
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} $reference]} {
-        incr physical
-    } else {
-        dict incr unknown $reference
+    set liberty_cell [$cell liberty_cell]
+    if {$liberty_cell eq "NULL"} {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $reference]} {
+            incr physical
+        } else {
+            dict incr unknown $reference
+        }
+    } elseif {[string match ICG* $reference]} {
+        incr gate_count
+        if {[get_property [$liberty_cell liberty_library] filename] ni $gate_libs} {
+            dict incr stock_gates $reference
+        }
     }
 }
 if {[dict size $unknown] > 0} {
     give_up "cells without a timing view: [lrange $unknown 0 19]"
 }
+if {[dict size $stock_gates] > 0} {
+    give_up "clock gates linked to a view without the mend: $stock_gates"
+}
 puts "$physical tap and fill cells without a timing view left out"
+puts "$gate_count clock gates, every one from a mended copy"
 
 # Port budgets count from the register nearest the mean clock arrival of its
 # clock (at_mean_arrival, from the helper that the SDC sources). Sign-off
@@ -261,6 +294,14 @@ foreach {check side} {setup max hold min} {
     judge [expr {$worst >= $limit}] "$check $mode $corner" \
         [format "WNS %.1f ps, TNS %.1f ps (limit %.1f ps)" $worst $total $limit]
 }
+
+# Count the registers that no path reaches, behind a clock gate or not
+set untimed [untimed_registers]
+foreach name [lrange $untimed 0 9] {
+    puts "      untimed register $name"
+}
+judge [expr {[llength $untimed] == 0}] "registers $mode $corner" \
+    "[llength $untimed] of [llength [all_registers]] registers without a timed data pin (limit 0)"
 
 # Worst paths
 file mkdir [file dirname $::env(FLAT_REPORT)]

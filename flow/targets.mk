@@ -71,6 +71,9 @@ FLAT_CLOCKS ?= propagated
 # the top alone as in sign-off, where partitions and banks are macros; all,
 # the partitions' too
 FLAT_REFERENCE ?= top
+# Copies of the kit's clock gate views, mended at each run so that the gates
+# pass the clock with test_mode held at 1
+FLAT_GATE_DIR ?= build/$(FLAT_TOP)/flat_liberty
 STA := sta -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: flat flat-all
@@ -83,7 +86,7 @@ flat:
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
 	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_SDC=$(FLAT_SDC) \
 	    FLAT_REPORT=$(FLAT_REPORT) FLAT_SLACK_MIN_PS=$(FLAT_SLACK_MIN_PS) FLAT_CROSSING_PS=$(FLAT_CROSSING_PS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
-	    FLAT_REFERENCE=$(FLAT_REFERENCE) $(STA) flow/flat_timing.tcl 2>&1 | tee $(LOGS)/flat_$(MODE)_$(CORNER).log
+	    FLAT_REFERENCE=$(FLAT_REFERENCE) FLAT_GATE_DIR=$(FLAT_GATE_DIR) $(STA) flow/flat_timing.tcl 2>&1 | tee $(LOGS)/flat_$(MODE)_$(CORNER).log
 
 # Run every mode and corner, each in its own session, and fail at the end
 flat-all:
