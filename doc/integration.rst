@@ -582,9 +582,10 @@ have no arcs, and the shift mode can only be timed flat. A model holds only
 the paths to and from ports. The fast model has the fast corner's clock to
 output, because each corner is written alone.
 
-To time the top flat, read both netlists, link ``rimu_axc``, read the top's
-SPEF and the partition's SPEF once for each copy (``read_spef -path
-u_antN``), after the SDC. The top's constraints name no crossing inside a
+To time the top flat, read both netlists, link ``rimu_axc``, and read the
+top's SPEF and the partition's SPEF once for each copy (``read_spef -path
+u_antN``) before the SDC, so that the budgets' reference registers are
+picked on the routed arrivals. The top's constraints name no crossing inside a
 partition, so give each receive clock the partition's crossing exceptions
 (``set_max_delay 1017.25 -ignore_clock_latency`` and ``set_false_path
 -hold`` between ``clk_rxN`` and ``clk_core``, both ways), as ``make flat``
@@ -596,6 +597,26 @@ registers. ``make flat`` therefore cuts the helper's register list to the
 top's own registers (``FLAT_REFERENCE=top``, the default), which on
 release 1.0's layouts took flat hold at FF from -61.0 to -21.4 ps, equal to
 sign-off's (Flat timing at the receive inputs: reading).
+
+The shift constraints hold ``test_mode``, and so the SE pin of every clock
+gate, at 1. With the kit's Liberty of the gates (the ``ICG`` cells in the
+SEQ libraries), OpenSTA then passes no rising edge from CLK to GCLK: the
+cell's arc under the condition ENA + !ENA*SE has a falling edge only, and
+while that condition holds, the timer disables the unconditional arc that
+carries the rising edge. Every register behind a gate is then left
+untimed, and so is every register that only those feed (21,876 of the
+32,111 registers of the flat top's synthesized netlists). To
+time the shift mode, read a copy of each SEQ Liberty of the corner in which
+that one arc has no ``when`` and no ``sdf_cond``, in place of the kit's
+file, and keep the constraints as delivered. ``make flat`` writes these
+copies into ``build/rimu_axc/flat_liberty/`` at each run, stops if any gate
+of the netlist is linked to another view, and fails when a register has no
+timed data pin. In the functional mode ``test_mode`` is 0 and the gates'
+enables are not constant, so the copy times the same paths as the kit's
+file. Freeing ``test_mode`` instead also times the gated registers, but
+then it changes the delivered mode and leaves the port and the gates' SE
+pins without a delay. If your timer finds a path into a register behind a
+gate with the kit's file, it needs no copy.
 
 Figures on the typical SRAM view
 --------------------------------
