@@ -373,10 +373,17 @@ module rimu_axc_regfile (
     assign immediate = executing & ~partition_access & ~ring_read;
     assign respond = immediate | partition_answered | ring_answered;
 
+    // Keep an acknowledged access through a core reset until its request
+    // falls. The clk_reg side can miss a short reset and take the
+    // acknowledge, so the access must not run again and reload the response
+    // under it. An access whose request fell before its answer is dropped
+    // unanswered, so that its acknowledge cannot serve the next request.
     always_ff @(posedge clk_core) begin
         if (!core_reset_n) begin
-            step <= STEP_IDLE;
-            acknowledge_level <= 1'b0;
+            if (!(acknowledge_level & request_seen)) begin
+                step <= STEP_IDLE;
+                acknowledge_level <= 1'b0;
+            end
         end else begin
             case (step)
                 STEP_IDLE: begin
@@ -400,8 +407,12 @@ module rimu_axc_regfile (
                     end
                 end
                 STEP_RESPOND: begin
-                    step <= STEP_DONE;
-                    acknowledge_level <= 1'b1;
+                    if (request_seen) begin
+                        step <= STEP_DONE;
+                        acknowledge_level <= 1'b1;
+                    end else begin
+                        step <= STEP_IDLE;
+                    end
                 end
                 default: begin
                     if (!request_seen) begin

@@ -56,15 +56,28 @@ module rimu_axc_regport (
 
     // Run the handshake towards the core
     logic take_response;
+    logic request_last;
 
     assign take_response = request_level & acknowledge_seen & core_running;
 
+    always_ff @(posedge clk_reg) begin
+        request_last <= request_level;
+    end
+
+    // Withdraw the request while the core is seen in reset, and raise it
+    // again afterwards, so that the access runs once more after the reset.
+    // Keep a withdrawn request low for two cycles. The core drops its
+    // acknowledge within five of its own cycles of the fall, so every
+    // acknowledge sample that a later take can use is the core's answer to
+    // the new request.
     always_ff @(posedge clk_reg) begin
         if (!reg_reset_n) begin
             request_level <= 1'b0;
             reg_ack <= 1'b0;
         end else if (request_level) begin
-            if (take_response) begin
+            if (!core_running) begin
+                request_level <= 1'b0;
+            end else if (take_response) begin
                 request_level <= 1'b0;
                 reg_ack <= 1'b1;
             end
@@ -72,7 +85,7 @@ module rimu_axc_regport (
             if (!request_seen) begin
                 reg_ack <= 1'b0;
             end
-        end else if (request_seen & ~acknowledge_seen) begin
+        end else if (request_seen & ~acknowledge_seen & core_running & ~request_last) begin
             request_level <= 1'b1;
         end
     end
