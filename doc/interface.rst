@@ -537,16 +537,22 @@ because the two sides see it at different times. The possible outcomes are:
    * - ``rst_reg_n`` after the core side has seen the request
      - The access is executed once, and a write stands. It is not
        acknowledged.
-   * - ``rst_core_n`` at any time while ``reg_req`` is high
+   * - ``rst_core_n`` while ``reg_req`` is high, three or more ``clk_reg``
+       cycles before ``reg_ack`` rises
      - A write executed before the reset is undone by the reset. Once the
        core is out of reset, the access is executed once more and then
-       acknowledged, so a write stands.
-   * - ``rst_core_n`` after ``reg_ack`` rose, or less than three
-       ``clk_reg`` cycles before it rises
-     - The access was executed before the reset, which undoes a write.
-       If the core leaves reset before the ``clk_reg`` side has withdrawn
-       the request, the access is executed once more, so a write may stand
-       or be undone. ``reg_ack`` falls when ``reg_req`` falls.
+       acknowledged, so a write stands and a read returns the value after
+       the reset.
+   * - ``rst_core_n`` less than three ``clk_reg`` cycles before ``reg_ack``
+       rises
+     - The acknowledge can be that of the execution before the reset, whose
+       response the core holds through the reset. A read returns either the
+       value before the reset or the value after it, and a write may stand
+       or be undone.
+   * - ``rst_core_n`` after ``reg_ack`` rose
+     - The access was executed before the reset and is not executed again,
+       so a write is undone. ``reg_rdata`` keeps the value read before the
+       reset, and ``reg_ack`` falls when ``reg_req`` falls.
 
 In every case the handshake returns to idle on both sides, and the first
 request after either reset ends is served. A request made in the first

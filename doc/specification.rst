@@ -301,7 +301,7 @@ its clock, and the clock must run during reset.
 Crossings use three wrappers only: ``rimu_sync`` (two flops) for single bits
 and Gray-coded pointers, the reset synchronizer, and data words that are held
 stable while a synchronized flag qualifies them (the FIFO storage and the
-register port's address and data).
+register port's address, data and response).
 
 Partition pipeline
 ------------------
@@ -567,9 +567,14 @@ Register port
 The four-phase handshake on ``clk_reg`` is carried into ``clk_core`` as a
 request level and back as an acknowledge level, each through ``rimu_sync``.
 The address and data are held stable by the requester and are taken into
-``clk_core`` once the synchronized request is seen. The register file is in
-``clk_core``. Partition registers are reached over ``cfg_*``, one partition
-at a time.
+``clk_core`` once the synchronized request is seen. The response changes
+only while the acknowledge level is low. From the edge that raises the level
+it is held, also through a core reset, until the core sees the request fall.
+The ``clk_reg`` side takes it on the acknowledge of its current request
+only. It withdraws the request while it sees the core in reset and raises it
+again at least two cycles later, so that the access is executed once more
+after the reset. The register file is in ``clk_core``. Partition registers
+are reached over ``cfg_*``, one partition at a time.
 
 Floorplan
 ---------

@@ -93,4 +93,4 @@ reason = "request and acknowledge levels of the register port's four-phase hands
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.request_write", "u_regport.request_address", "u_regport.request_data", "u_regfile.response_data"]
-reason = "The requester holds the request fields while the request is high, and the core captures them only after the synchronized request level rises. The response is loaded with the acknowledge level and held until the next access."
+reason = "The requester holds the request fields while the request is high, and the core captures them only after the synchronized request level rises. The core changes the response only while its acknowledge level is low, and holds it from the edge that raises the level until it sees the request fall, also through a core reset. The port takes it only on an acknowledge raised for its current request, because a request it withdraws at a core reset stays low for two cycles, so that every acknowledge sample a later take can use was taken after the core dropped the acknowledge of the withdrawn request."
