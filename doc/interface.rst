@@ -521,10 +521,11 @@ Resets
        in all four partitions: rings unanchored and disabled, histories
        cleared, output stage empty, ``fft_valid`` low. Each partition's FIFO is
        flushed on both sides, and its write side drops and counts samples
-       until the flush has completed. ``cfg_ack`` and ``reg_ack`` stay low.
-       The register file's access step and acknowledge are the exception
-       while a register access is acknowledged: they hold through the reset
-       until the request falls (see Register access against a reset).
+       until the flush has completed. ``cfg_ack`` stays low. The register
+       file's access step and acknowledge are the exception while a register
+       access is acknowledged: they hold through the reset until the request
+       falls, and ``reg_ack`` follows the outcomes of Register access against
+       a reset.
    * - ``rst_rxN_n``
      - The ingress registers and the FIFO write side of partition N are reset
        and ``DROP_COUNT`` is cleared. Its read side sees the reset, flushes
