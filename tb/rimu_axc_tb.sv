@@ -281,6 +281,12 @@ module rimu_axc_tb;
     bit ck_slack [16] = '{default: 0};
     bit ck_maybe_new [16] = '{default: 0};
     int ck_mark_shift [16] = '{default: 0};
+    // Window order in a timeline: the latest window start, the last sample sent, and P_long - V - S/2 of that window
+    bit ck_has_last [16] = '{default: 0};
+    int ck_last_first [16] = '{default: 0};
+    int ck_last_end [16] = '{default: 0};
+    int ck_last_margin [16] = '{default: 0};
+    bit ck_last_bad [16] = '{default: 0};
     real drift_burst_ns = 330.0;
     real drift_fast_ns = 1.9;
     bit trace_register = 0;
@@ -374,7 +380,8 @@ module rimu_axc_tb;
         advance = config_value(r, use_new, 4);
         start = ck_anchor[r] + ck_symbol_start[r] + prefix_of(normal, long_prefix, period, ck_symbol[r], ck_last_long[r]) - advance;
         new_frame = 0;
-        if (ck_pending[r] && start >= ck_pending_anchor[r] + long_prefix - advance) begin
+        // The first window whose old start is at or beyond A' + P_long - V - S/2 is window 0 of the new frame
+        if (ck_pending[r] && start >= ck_pending_anchor[r] + long_prefix - advance - (1 << config_value(r, use_new, 0)) / 2) begin
             new_frame = 1;
             start = ck_pending_anchor[r] + long_prefix - advance;
         end
@@ -405,6 +412,8 @@ module rimu_axc_tb;
         int long_prefix;
         int advance;
         int symbol_length;
+        int expected;
+        bit skip;
         antenna = r / 4;
         carrier = r % 4;
         ck_beats[r]++;
@@ -430,6 +439,7 @@ module rimu_axc_tb;
             ck_in_window[r] = 0;
             ck_maybe_new[r] = 0;
             first = index_of(ck_map[r], values[0], values[1], values[2], values[3]);
+            skip = 0;
             if (nf_state[r] != 0 && ck_windows[r] >= nf_must_at[r]) commit_config(r);
             ck_unjudged[r] = ck_blind[r];
             if (trace_windows)
@@ -451,6 +461,7 @@ module rimu_axc_tb;
                 ck_last_long[r] = 0;
                 ck_symbol_start[r] = 0;
                 ck_mode[r] = 2;
+                ck_has_last[r] = 0;
                 $display("ring %0d anchored at sample %0d", r, value_at(ck_map[r], ck_anchor[r]));
             end else begin
                 start_old = expected_start(r, 0, frame_old);
@@ -472,22 +483,48 @@ module rimu_axc_tb;
                     start_old--;
                 end
                 ck_slack[r] = 0;
-                if (!use_new && first != start_old)
-                    fail($sformatf("ring %0d window %0d starts at sample %0d, expected %0d%s", r, ck_windows[r], value_at(ck_map[r], first),
-                                   value_at(ck_map[r], start_old), nf_state[r] != 0 ? $sformatf(" or %0d", value_at(ck_map[r], start_new)) : ""));
-                if (use_new) commit_config(r);
-                if (new_frame) begin
-                    ck_anchor[r] = ck_pending_anchor[r];
-                    ck_symbol[r] = 0;
-                    ck_last_long[r] = 0;
-                    ck_symbol_start[r] = 0;
-                    ck_pending[r] = 0;
-                    $display("ring %0d new frame at sample %0d", r, ck_anchor[r]);
+                expected = use_new ? start_new : start_old;
+                if (ck_has_last[r] && first <= ck_last_first[r]) begin
+                    // Window starts of a timeline only grow: this window is one sent again, not the one expected
+                    fail($sformatf("ring %0d window %0d starts at sample %0d, at or before its last window at %0d: samples %0d to %0d sent twice (expected a window at %0d)",
+                                   r, ck_windows[r], value_at(ck_map[r], first), value_at(ck_map[r], ck_last_first[r]), value_at(ck_map[r], first),
+                                   value_at(ck_map[r], ck_last_end[r] < first + (1 << cf_log2[r]) - 1 ? ck_last_end[r] : first + (1 << cf_log2[r]) - 1),
+                                   value_at(ck_map[r], expected)));
+                    skip = 1;
+                end else if (first != expected) begin
+                    fail($sformatf("ring %0d window %0d starts at sample %0d, expected %0d%s%s", r, ck_windows[r], value_at(ck_map[r], first),
+                                   value_at(ck_map[r], start_old), nf_state[r] != 0 ? $sformatf(" or %0d", value_at(ck_map[r], start_new)) : "",
+                                   new_frame ? $sformatf(" as window 0 of the frame marked at sample %0d", value_at(ck_map[r], ck_pending_anchor[r])) : ""));
+                    if (new_frame && first < expected) begin
+                        // A window of the old frame where window 0 of the new one was due: the new frame is still to come
+                        skip = 1;
+                    end else if (!new_frame) begin
+                        // Go on from the design's start, so that one wrong prefix is reported once
+                        ck_symbol_start[r] += first - expected;
+                    end
+                end
+                if (!skip) begin
+                    if (use_new) commit_config(r);
+                    if (new_frame) begin
+                        // A mark far from the old symbol grid puts window 0 over the end of the old frame's last window
+                        if (ck_has_last[r] && !ck_last_bad[r] && first <= ck_last_end[r])
+                            $display("ring %0d window 0 of the new frame at sample %0d overlaps the old frame's last window up to sample %0d, as the frame rule places it",
+                                     r, value_at(ck_map[r], first), value_at(ck_map[r], ck_last_end[r]));
+                        ck_anchor[r] = ck_pending_anchor[r];
+                        ck_symbol[r] = 0;
+                        ck_last_long[r] = 0;
+                        ck_symbol_start[r] = 0;
+                        ck_pending[r] = 0;
+                        $display("ring %0d new frame at sample %0d", r, ck_anchor[r]);
+                    end else if (ck_has_last[r] && first <= ck_last_end[r]) begin
+                        fail($sformatf("ring %0d window %0d at sample %0d overlaps the window before it in its frame: samples %0d to %0d sent twice", r,
+                                       ck_windows[r], value_at(ck_map[r], first), value_at(ck_map[r], first), value_at(ck_map[r], ck_last_end[r])));
+                    end
                 end
             end
 
             // Compare with the model vectors
-            if (!ck_blind[r] && ck_vector[r] >= 0 && ck_symbol[r] < VECTOR_WINDOWS) begin
+            if (!skip && !ck_blind[r] && ck_vector[r] >= 0 && ck_symbol[r] < VECTOR_WINDOWS) begin
                 if (first - ck_anchor[r] != int'(model_windows[ck_vector[r] * VECTOR_WINDOWS + ck_symbol[r]]))
                     fail($sformatf("ring %0d window %0d offset %0d, model %0d", r, ck_symbol[r], first - ck_anchor[r],
                                    int'(model_windows[ck_vector[r] * VECTOR_WINDOWS + ck_symbol[r]])));
@@ -498,10 +535,19 @@ module rimu_axc_tb;
             ck_word[r] = 0;
             ck_length[r] = symbol_length / 4;
             ck_next[r] = first;
-            ck_symbol_start[r] += prefix_of(cf_normal[r], cf_long[r], cf_period[r], ck_symbol[r], ck_last_long[r]) + symbol_length;
-            if (ck_symbol[r] == 0 || ck_symbol[r] - ck_last_long[r] >= cf_period[r])
-                ck_last_long[r] = ck_symbol[r];
-            ck_symbol[r]++;
+            if (!skip) begin
+                ck_symbol_start[r] += prefix_of(cf_normal[r], cf_long[r], cf_period[r], ck_symbol[r], ck_last_long[r]) + symbol_length;
+                if (ck_symbol[r] == 0 || ck_symbol[r] - ck_last_long[r] >= cf_period[r])
+                    ck_last_long[r] = ck_symbol[r];
+                ck_symbol[r]++;
+            end
+            if (!ck_has_last[r] || first > ck_last_first[r]) begin
+                ck_last_first[r] = first;
+                ck_last_margin[r] = cf_long[r] - cf_advance[r] - symbol_length / 2;
+            end
+            if (!ck_has_last[r] || first + symbol_length - 1 > ck_last_end[r]) ck_last_end[r] = first + symbol_length - 1;
+            ck_has_last[r] = 1;
+            ck_last_bad[r] = skip;
             ck_windows[r]++;
         end else if (!ck_in_window[r] && ck_maybe_new[r] && values[0] == value_at(ck_map[r], ck_next[r])) begin
             // Same start under both configurations: the length tells which one the window took
@@ -511,6 +557,8 @@ module rimu_axc_tb;
             ck_in_window[r] = 1;
             ck_length[r] = (1 << cf_log2[r]) / 4;
             ck_complete[r]--;
+            ck_last_end[r] = ck_next[r] - 4 * ck_word[r] + (1 << cf_log2[r]) - 1;
+            ck_last_margin[r] = cf_long[r] - cf_advance[r] - (1 << cf_log2[r]) / 2;
         end else if (!ck_in_window[r] && values[0] == value_at(ck_map[r], ck_next[r])) begin
             fail($sformatf("ring %0d window %0d goes on past its %0d words (sample %0d)", r, ck_windows[r] - 1, ck_length[r], values[0]));
             ck_in_window[r] = 1;
@@ -776,6 +824,12 @@ module rimu_axc_tb;
                 end
                 if (ck_mode[r] == 2) begin
                     if (low != high) fail("bench: mid-traffic strobe on an anchored ring");
+                    // A window sent before its mark was seen must start before the mark's threshold
+                    if (ck_has_last[r] && ck_last_first[r] >= low + ck_last_margin[r]) begin
+                        fail($sformatf("ring %0d sent its window at sample %0d before the mark at sample %0d, which makes it window 0 of a new frame at %0d",
+                                       r, ck_last_first[r], low, low + ck_last_margin[r] + (1 << cf_log2[r]) / 2));
+                        ck_last_bad[r] = 1;
+                    end
                     ck_pending[r] = 1;
                     ck_pending_anchor[r] = low;
                 end else begin
@@ -820,7 +874,7 @@ module rimu_axc_tb;
         if (strobes > 0) rd_expect(FRAME_TIME, last_frame_time, "FRAME_TIME");
     endtask
 
-    // Register config change: old until the request, either until two windows later, then new
+    // Register config change: old until the request, either until the ring has surely started a window after it, then new
     task automatic change_ring(input int r, input int log2, input int period, input int normal, input int long_prefix, input int advance);
         nf_log2[r] = log2;
         nf_period[r] = period;
@@ -832,7 +886,11 @@ module rimu_axc_tb;
         if (log2 != cf_log2[r] || period != cf_period[r]) wr(ring_reg(r, RING_SYMBOL), (period << 8) | log2);
         if (normal != cf_normal[r] || long_prefix != cf_long[r]) wr(ring_reg(r, RING_PREFIX), (long_prefix << 16) | normal);
         if (advance != cf_advance[r]) wr(ring_reg(r, RING_ADVANCE), advance);
-        nf_must_at[r] = ck_windows[r] + 2;
+        // The write has landed. A ring starts a window only once it has read the one before, and at most 24 words
+        // of a window wait in the output stage: if more are still to come, the ring has not started its next
+        // window, which takes the change. Otherwise that window may be either, and the one after takes it.
+        if (ck_in_window[r] && ck_length[r] - ck_word[r] >= 24) nf_must_at[r] = ck_windows[r];
+        else nf_must_at[r] = ck_windows[r] + 1;
     endtask
 
     task automatic status_of(input int r, output int anchored, output int losses, output int overruns);
