@@ -193,6 +193,7 @@ module rimu_axc_tb;
     int link_carrier [4] = '{3, 3, 3, 3};
     bit link_started [4][4] = '{default: '{default: 0}};
     int sample_count [4][4] = '{default: '{default: 0}};
+    int link_stop [4][4] = '{default: '{default: -1}};
 
     for (genvar a = 0; a < 4; a++) begin : g_link
         initial begin
@@ -222,6 +223,12 @@ module rimu_axc_tb;
                 rx_data[a] = sample_word(a, c, sample_count[a][c]);
                 sample_count[a][c]++;
                 link_left[a]--;
+                // Hold the link once a carrier has sent a chosen number of samples
+                if (sample_count[a][c] == link_stop[a][c]) begin
+                    link_stop[a][c] = -1;
+                    link_hold[a] = 1;
+                    link_left[a] = 0;
+                end
             end else begin
                 rx_valid[a] = 0;
                 rx_data[a] = '0;
@@ -287,6 +294,9 @@ module rimu_axc_tb;
     int ck_last_end [16] = '{default: 0};
     int ck_last_margin [16] = '{default: 0};
     bit ck_last_bad [16] = '{default: 0};
+    // Window starts recorded for the phases that list them
+    bit ck_record [16] = '{default: 0};
+    int ck_seen [16][$];
     real drift_burst_ns = 330.0;
     real drift_fast_ns = 1.9;
     bit trace_register = 0;
@@ -440,6 +450,7 @@ module rimu_axc_tb;
             ck_maybe_new[r] = 0;
             first = index_of(ck_map[r], values[0], values[1], values[2], values[3]);
             skip = 0;
+            if (ck_record[r]) ck_seen[r].push_back(first);
             if (nf_state[r] != 0 && ck_windows[r] >= nf_must_at[r]) commit_config(r);
             ck_unjudged[r] = ck_blind[r];
             if (trace_windows)

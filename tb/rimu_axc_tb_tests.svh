@@ -133,6 +133,7 @@
             expect_window_count(5 * a);
         end
         expect_frames();
+        phase_mark_offsets(0);
     endtask
 
     // Every window unaligned, many in succession: a credit leak stalls the stream
@@ -162,6 +163,7 @@
         stop_links();
         cycles(400);
         for (int a = 0; a < 4; a++) expect_windows(4 * a, 10, "all unaligned");
+        phase_late_marks(0);
     endtask
 
     // Four carriers at 4/3 in phase: partition words every second cycle
@@ -740,6 +742,7 @@
         stop_links();
         cycles(800);
         for (int r = 0; r < 16; r += 4) expect_window_count(r);
+        phase_period_changes(12);
     endtask
 
     // A small ring held back until the writer overruns it
@@ -887,4 +890,157 @@
         expect_status(0, 1, 0, 0);
         expect_status(1, 1, 0, 0);
         expect_frames();
+    endtask
+
+    // Window planning phases: frame marks and period changes at chosen samples, each with the list of window
+    // starts that the rules under Windows give. Starts are listed from the first anchor A of the phase.
+
+    // Stop every ring but one, configure that one from scratch and enable it, unanchored, with only its link running
+    task automatic phase_begin(input int r, input int log2, input int period, input int normal, input int long_prefix, input int advance);
+        for (int q = 0; q < 16; q++) begin
+            if (ring_on[q]) begin
+                ring_stops(q, 250.0);
+                wr(ring_reg(q, RING_CTRL), 32'd0);
+                ring_on[q] = 0;
+            end
+        end
+        cycles(300);
+        for (int q = 0; q < 16; q++) ring_stopped(q);
+        wr(ring_reg(r, RING_SYMBOL), (period << 8) | log2);
+        wr(ring_reg(r, RING_PREFIX), (long_prefix << 16) | normal);
+        wr(ring_reg(r, RING_ADVANCE), advance);
+        cf_log2[r] = log2;
+        cf_period[r] = period;
+        cf_normal[r] = normal;
+        cf_long[r] = long_prefix;
+        cf_advance[r] = advance;
+        nf_state[r] = 0;
+        ck_vector[r] = -1;
+        ck_mark_shift[r] = 0;
+        ck_pending[r] = 0;
+        for (int a = 0; a < 4; a++) if (a != r / 4) link_mask[a] = 0;
+        ready_mode = 1;
+        ring_enable(r);
+        link_hold[r / 4] = 0;
+        ck_seen[r].delete();
+        ck_record[r] = 1;
+    endtask
+
+    // Strobe with the mark on sample `mark` of ring r (a pass-through carrier, three samples late): the link stops
+    // after that carrier's sample mark + 2, and the strobe waits until 1,100 cycles after the last one
+    longint strobe_cycle = -100000;
+
+    task automatic strobe_at(input int r, input int mark);
+        int a;
+        int c;
+        int target;
+        a = r / 4;
+        c = r % 4;
+        target = mark + 3 + ck_mark_shift[r];
+        if (sample_count[a][c] >= target) fail($sformatf("bench: ring %0d is past sample %0d before its strobe", r, mark));
+        link_stop[a][c] = target;
+        wait (sample_count[a][c] >= target);
+        while (core_cycles - strobe_cycle < 1100) cycles(10);
+        strobe(1);
+        strobe_cycle = core_cycles;
+        if (ck_pending_anchor[r] != mark) fail($sformatf("bench: strobe marked sample %0d of ring %0d, meant %0d", ck_pending_anchor[r], r, mark));
+    endtask
+
+    task automatic phase_anchor(input int r, output int base);
+        strobe(1);
+        strobe_cycle = core_cycles;
+        base = ck_low[r];
+    endtask
+
+    // Wait until ring r has sent a window at or beyond sample base + last
+    task automatic wait_start_reaches(input int r, input int base, input int last);
+        int waited;
+        waited = 0;
+        while (!(ck_seen[r].size() > 0 && ck_seen[r][ck_seen[r].size() - 1] >= base + last) && waited < 40000) begin
+            cycles(10);
+            waited += 10;
+        end
+    endtask
+
+    // Wait until ring r sends the first words of its window `index` (counted from the phase's first window)
+    task automatic wait_early_in(input int r, input int index);
+        int waited;
+        waited = 0;
+        while (!(ck_seen[r].size() == index + 1 && ck_in_window[r] && ck_word[r] >= 1 && ck_word[r] <= 8) && waited < 40000) begin
+            cycles(1);
+            waited++;
+        end
+        if (waited >= 40000) fail($sformatf("bench: ring %0d never early in its window %0d", r, index));
+    endtask
+
+    // The windows sent up to the list's last, in order, against the list: each start once, none left out, none added
+    task automatic expect_starts(input int r, input int base, input int expected [$], input string what);
+        string seen_text;
+        string expected_text;
+        bit bad;
+        wait_start_reaches(r, base, expected[expected.size() - 1]);
+        bad = ck_seen[r].size() != expected.size();
+        seen_text = "";
+        expected_text = "";
+        foreach (expected[i]) begin
+            expected_text = {expected_text, $sformatf(" %0d", expected[i])};
+            if (i < ck_seen[r].size() && ck_seen[r][i] - base != expected[i]) bad = 1;
+        end
+        foreach (ck_seen[r][i]) seen_text = {seen_text, $sformatf(" %0d", ck_seen[r][i] - base)};
+        if (bad) fail($sformatf("ring %0d %s: windows from A = %0d start at%s, expected%s", r, what, base, seen_text, expected_text));
+        else $display("ring %0d %s: windows from A = %0d start at%s, as expected", r, what, base, seen_text);
+        if (ck_pending[r]) fail($sformatf("ring %0d %s: the last frame never began", r, what));
+        ck_record[r] = 0;
+    endtask
+
+    // Marks that come after the ring has planned its next window (S = 128, P 9 and 10, period 7, V = 9).
+    // Window 0 covers A + 1 to A + 128, the next one would start at A + 138. A mark on A + 134 makes window 0
+    // of the new frame start at A + 135 instead; that frame's windows are at 135, 272 and 409. A mark on
+    // A + 408 makes the window at 409 window 0 of the newest frame, sent once.
+    task automatic phase_late_marks(input int r);
+        int base;
+        $display("phase: frame marks after the ring has planned its next window, ring %0d", r);
+        phase_begin(r, 7, 7, 9, 10, 9);
+        phase_anchor(r, base);
+        strobe_at(r, base + 134);
+        strobe_at(r, base + 408);
+        expect_starts(r, base, '{1, 135, 272, 409, 546}, "with marks after planned windows");
+    endtask
+
+    // Marks near an old symbol start (S = 128, P 9 and 10, period 7, V = 7: frames of seven symbols, 960 samples).
+    // On A + 960, a frame of one long-prefix period: no window moves, window 0 at 963. Three samples late, on
+    // A + 1923: the old symbol 7 window at 1923 is at or beyond 1923 + 10 - 7 - 64, so window 0 replaces it
+    // at 1926. One sample early, on A + 2882: the window at 2886 moves to 2885.
+    task automatic phase_mark_offsets(input int r);
+        int base;
+        $display("phase: frame marks near an old symbol start, ring %0d", r);
+        phase_begin(r, 7, 7, 9, 10, 7);
+        phase_anchor(r, base);
+        strobe_at(r, base + 960);
+        strobe_at(r, base + 1923);
+        strobe_at(r, base + 2882);
+        expect_starts(r, base, '{3, 140, 277, 414, 551, 688, 825, 963, 1100, 1237, 1374, 1511, 1648, 1785,
+                                 1926, 2063, 2200, 2337, 2474, 2611, 2748, 2885, 3022}, "with marks near symbol starts");
+    endtask
+
+    // Long-prefix period changes while a window is read (S = 256, P 60 and 103, V = 16), each taking effect at
+    // the next window. Period 2 made 30 in window 1: symbol 2 has the normal prefix, window at 719 (762 if
+    // long). Period 3 made 1 in window 3, which is long: symbol 4 comes one period after it and is long,
+    // window at 1437 (1394 if normal).
+    task automatic phase_period_changes(input int r);
+        int base;
+        $display("phase: long-prefix period changes while a window is read, ring %0d", r);
+        phase_begin(r, 8, 2, 60, 103, 16);
+        phase_anchor(r, base);
+        wait_early_in(r, 1);
+        change_ring(r, 8, 30, 60, 103, 16);
+        if (nf_must_at[r] != ck_windows[r]) fail("bench: the period change did not land early in window 1");
+        expect_starts(r, base, '{87, 403, 719}, "with period 2 made 30 in window 1");
+
+        phase_begin(r, 8, 3, 60, 103, 16);
+        phase_anchor(r, base);
+        wait_early_in(r, 3);
+        change_ring(r, 8, 1, 60, 103, 16);
+        if (nf_must_at[r] != ck_windows[r]) fail("bench: the period change did not land early in window 3");
+        expect_starts(r, base, '{87, 403, 719, 1078, 1437}, "with period 3 made 1 in window 3");
     endtask
