@@ -956,7 +956,7 @@
     task automatic wait_start_reaches(input int r, input int base, input int last);
         int waited;
         waited = 0;
-        while (!(ck_seen[r].size() > 0 && ck_seen[r][ck_seen[r].size() - 1] >= base + last) && waited < 40000) begin
+        while (!(ck_seen[r].size() > 0 && ck_seen[r][ck_seen[r].size() - 1] >= base + last) && waited < 12000) begin
             cycles(10);
             waited += 10;
         end
@@ -966,11 +966,11 @@
     task automatic wait_early_in(input int r, input int index);
         int waited;
         waited = 0;
-        while (!(ck_seen[r].size() == index + 1 && ck_in_window[r] && ck_word[r] >= 1 && ck_word[r] <= 8) && waited < 40000) begin
+        while (!(ck_seen[r].size() == index + 1 && ck_in_window[r] && ck_word[r] >= 1 && ck_word[r] <= 8) && waited < 12000) begin
             cycles(1);
             waited++;
         end
-        if (waited >= 40000) fail($sformatf("bench: ring %0d never early in its window %0d", r, index));
+        if (waited >= 12000) fail($sformatf("bench: ring %0d never early in its window %0d", r, index));
     endtask
 
     // The windows sent up to the list's last, in order, against the list: each start once, none left out, none added
