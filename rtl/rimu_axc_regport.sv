@@ -91,4 +91,7 @@ module rimu_axc_regport (
         reg_rdata <= response_data;
     end
 
+    // The core must hold its response stable through the cycle that ends on the loading edge
+    assert property (@(posedge clk_reg) disable iff (!reg_reset_n) take_response |-> $stable(response_data));
+
 endmodule
