@@ -271,10 +271,36 @@
         end
     endtask
 
+    // Read FRAME_TIME at all ones while a 4.2 ns core reset comes offset ns after reg_req rises
+    task automatic read_across_core_pulse(input real offset, output logic [31:0] seen);
+        cycles(8);
+        @(negedge clk_core);
+        frm_strobe = 1;
+        frm_time = 24'hFF_FFFF;
+        @(negedge clk_core);
+        frm_strobe = 0;
+        cycles(4);
+
+        @(negedge clk_reg);
+        fork
+            begin
+                #(offset);
+                rst_core_n = 0;
+                #(4.2);
+                rst_core_n = 1;
+            end
+        join_none
+        reg_access(0, FRAME_TIME, '0, seen, 17, 1);
+    endtask
+
     // Register reset and core reset alone in mid-traffic
     task automatic run_core_reset();
         logic [31:0] drops_before [4];
         logic [31:0] drops_after;
+        logic [31:0] seen;
+        real offset;
+        int reads_before;
+        int reads_after;
         power_up();
         for (int a = 0; a < 4; a++) antenna_passthrough(a, 4'h1, 4);
         for (int a = 0; a < 2; a++) ring_enable(4 * a);
@@ -361,6 +387,31 @@
             expect_status(4 * a, 1, 0, 0);
         end
         expect_frames();
+
+        // Sweep a four-cycle core reset across a read. The core's acknowledge cannot be seen at the ports,
+        // so the offset counts from reg_req: the port raises its request level on the second clk_reg edge
+        // (15 ns) and the core answers six clk_core edges later, 20.1 to 21.1 ns after reg_req. Offsets of
+        // 32.5 to 36.5 ns thus put the reset 11.4 to 16.4 ns after the acknowledge.
+        for (int r = 0; r < 16; r++) begin
+            if (ring_on[r]) ring_stops(r, 6.0);
+            ring_on[r] = 0;
+        end
+        $display("core reset swept across FRAME_TIME reads from %0t ns", $time);
+        reads_before = 0;
+        reads_after = 0;
+        for (int k = 0; k <= 80; k++) begin
+            offset = 32.5 + 0.05 * k;
+            read_across_core_pulse(offset, seen);
+            if (seen == 32'h00FF_FFFF) reads_before++;
+            else if (seen == 32'd0) reads_after++;
+            else fail($sformatf("FRAME_TIME reads %h with a core reset %0.2f ns after reg_req, neither 00ffffff nor 0", seen, offset));
+            if (k == 0) begin
+                for (int r = 0; r < 16; r++) ring_stopped(r);
+                expect_quiet = 1;
+            end
+        end
+        $display("core reset across a read: %0d reads before the reset, %0d after", reads_before, reads_after);
+        rd_expect(VERSION, 32'h0001_0000, "VERSION after the core reset sweep");
     endtask
 
     // Reset values and address decoding
