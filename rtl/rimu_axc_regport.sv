@@ -105,6 +105,6 @@ module rimu_axc_regport (
     end
 
     // The core must hold its response stable through the cycle that ends on the loading edge
-    assert property (@(posedge clk_reg) disable iff (!reg_reset_n) take_response |-> $stable(response_data));
+    assert property (@(posedge clk_reg) disable iff (!reg_reset_n) !take_response || (response_data == $past(response_data)));
 
 endmodule
