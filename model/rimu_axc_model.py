@@ -129,18 +129,19 @@ class Ring:
             self.mark(SAMPLES_PER_WORD * word + mark_pos)
 
     def mark(self, anchor):
-        if self.anchored:
-            self.pending_anchor = anchor
-            self.slips_since_mark = 0
-        else:
+        self.slips_since_mark = 0
+        if not self.anchored:
             self.anchored = True
-            self.anchor = anchor
-            self.symbol = 0
-            self.last_long = 0
-            self.symbol_start = anchor
             self.drift = 0
             self.pending_anchor = None
-            self.slips_since_mark = 0
+            self.begin_frame(anchor)
+            self.plan_window()
+        elif self.window is not None and anchor <= self.window["hold"]:
+            # The window waits for this mark: it becomes window 0 of the new frame
+            self.begin_frame(anchor)
+            self.open_window(self.window["hold"])
+        else:
+            self.pending_anchor = anchor
 
     def loss(self):
         self.losses += 1
@@ -151,16 +152,30 @@ class Ring:
         self.slips_since_mark += 1
 
     # Window arithmetic
+    def old_window_start(self):
+        """Start of the next window under the frame in force."""
+        config = self.config
+        return self.symbol_start + config.prefix(self.symbol, self.last_long) - config.advance - self.drift
+
+    def hold_sample(self, old_start):
+        """Last sample whose mark can still make the window window 0 of a new frame."""
+        config = self.config
+        return old_start + config.symbol_length // 2 - config.prefix_long + config.advance
+
+    def takes_pending(self, old_start):
+        if self.pending_anchor is None:
+            return False
+        config = self.config
+        threshold = self.pending_anchor + config.prefix_long - config.advance - config.symbol_length // 2
+        return old_start >= threshold
+
     def next_window_start(self):
         """Start of the next window, and whether it begins a pending frame."""
-        config = self.config
-        start = self.symbol_start + config.prefix(self.symbol, self.last_long) - config.advance - self.drift
-        if self.pending_anchor is not None:
-            threshold = self.pending_anchor + config.prefix_long - config.advance
-            if start >= threshold:
-                new_start = self.pending_anchor + config.prefix(0) - config.advance - self.slips_since_mark
-                return new_start, True
-        return start, False
+        old_start = self.old_window_start()
+        if self.takes_pending(old_start):
+            config = self.config
+            return self.pending_anchor + config.prefix(0) - config.advance - self.slips_since_mark, True
+        return old_start, False
 
     def oldest_needed_word(self):
         if self.window is not None:
@@ -168,45 +183,51 @@ class Ring:
         start, _ = self.next_window_start()
         return start // SAMPLES_PER_WORD
 
-    def start_window(self):
-        start, new_frame = self.next_window_start()
-        if new_frame:
-            self.anchor = self.pending_anchor
-            self.symbol = 0
-            self.last_long = 0
-            self.symbol_start = self.anchor
-            self.drift = self.slips_since_mark
-            self.pending_anchor = None
+    def begin_frame(self, anchor):
+        self.anchor = anchor
+        self.symbol = 0
+        self.last_long = 0
+        self.symbol_start = anchor
+        self.drift = self.slips_since_mark
+        self.pending_anchor = None
+
+    def open_window(self, hold):
+        start = self.old_window_start()
         length = self.config.symbol_length
         self.window = {
             "start": start,
             "length": length,
+            "hold": hold,
             "next_read": start // SAMPLES_PER_WORD,
             "last_read": (start + length - 1) // SAMPLES_PER_WORD,
             "words_out": 0,
             "aligner": None,
         }
-        self.windows_started += 1
         self.symbol_start += self.config.prefix(self.symbol, self.last_long) + length
         if self.config.is_long(self.symbol, self.last_long):
             self.last_long = self.symbol
         self.symbol += 1
+
+    def plan_window(self):
+        """Plan the next window as the last one ends; its first read waits for its hold sample."""
+        old_start = self.old_window_start()
+        hold = self.hold_sample(old_start)
+        if self.takes_pending(old_start):
+            self.begin_frame(self.pending_anchor)
+        self.open_window(hold)
+        self.windows_started += 1
 
     # Read side
     def ready(self):
         if not (self.enabled and self.anchored):
             return False
         if self.window is None:
-            start, _ = self.next_window_start()
-            word = start // SAMPLES_PER_WORD
-        else:
-            word = self.window["next_read"]
-        return word < self.words_written
+            return False
+        hold_word = self.window["hold"] // SAMPLES_PER_WORD
+        return self.window["next_read"] < self.words_written and hold_word < self.words_written
 
     def read(self):
         """One granted read: returns an output word, or None for an aligner fill."""
-        if self.window is None:
-            self.start_window()
         window = self.window
         word = window["next_read"]
         stored_word, samples = self.memory[word % self.config.capacity_words]
@@ -227,6 +248,7 @@ class Ring:
         window["words_out"] += 1
         if window["words_out"] == window["length"] // SAMPLES_PER_WORD:
             self.window = None
+            self.plan_window()
         return OutputWord(self.number, sos, list(out))
 
 

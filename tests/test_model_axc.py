@@ -3,6 +3,8 @@
 import sys
 from pathlib import Path
 
+from dataclasses import replace
+
 import pytest
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -167,7 +169,7 @@ def test_pending_anchor_takes_over_at_threshold():
     words = stream(ring, 0, 75, mark_at=(0, 0))
     words += stream(ring, 75, 200, mark_at=(75, 0))
     starts = [w[0] for w in windows_of(words)]
-    assert starts[:5] == [73, 210, 347, 373, 510]
+    assert starts[:5] == [73, 210, 373, 510, 647]
 
 
 def test_whole_frame_moves_no_window():
@@ -182,15 +184,14 @@ def test_whole_frame_moves_no_window():
 def test_new_frame_counts_slips_since_mark():
     config = RingConfig(**NR_128)
     ring = Ring(0, config, enabled=True)
-    words = stream(ring, 0, 75, mark_at=(0, 0))
+    words = stream(ring, 0, 60, mark_at=(0, 0))
     ring.slip()
-    words += stream(ring, 75, 10, mark_at=(75, 0))
+    words += stream(ring, 60, 10, mark_at=(60, 0))
     ring.slip()
     ring.slip()
-    words += stream(ring, 85, 200)
+    words += stream(ring, 70, 200)
     starts = [w[0] for w in windows_of(words)]
-    assert starts[2] == 347 - 3
-    assert starts[3] == 300 + 73 - 2
+    assert starts[:4] == [73, 210, 240 + 73 - 2, 240 + 73 + 128 + 9 - 2]
     assert ring.drift == 2
 
 
@@ -259,6 +260,103 @@ def test_round_robin_between_rings():
         fill(top.rings[number], 0, 40, mark_at=(0, 0))
     tags = [top.cycle().ring for _ in range(6)]
     assert tags == [2, 9, 2, 9, 2, 9]
+
+
+# Frame marks against the window plan
+def run_marks(config, marks, words, size=64):
+    """Stream words one at a time, marking the given samples, and return the ring and its windows."""
+    ring = Ring(0, replace(config, size=size), enabled=True)
+    marked = {mark // 4: (mark // 4, mark % 4) for mark in marks}
+    out = []
+    for word in range(words):
+        out += stream(ring, word, 1, mark_at=marked.get(word))
+    return ring, windows_of(out)
+
+
+def assert_whole_windows(windows, length):
+    for window in windows[:-1]:
+        assert window == list(range(window[0], window[0] + length))
+
+
+RESET_V7 = RingConfig(advance=7)
+RESET_V9 = RingConfig(advance=9)
+FRAME_V7 = window_starts(RESET_V7, 0, 7)
+
+
+def test_mark_after_plan_reaches_its_window():
+    _, windows = run_marks(RESET_V9, [0, 134, 408], 200)
+    starts = [w[0] for w in windows]
+    assert starts[:5] == [1, 135, 272, 409, 546]
+    assert_whole_windows(windows, 128)
+
+
+def test_mark_just_after_symbol_start_takes_that_symbol():
+    _, windows = run_marks(RESET_V7, [0, 963], 360)
+    starts = [w[0] for w in windows]
+    assert FRAME_V7 == [3, 140, 277, 414, 551, 688, 825]
+    assert starts[:10] == FRAME_V7 + window_starts(RESET_V7, 963, 3)
+    assert_whole_windows(windows, 128)
+
+
+@pytest.mark.parametrize("mark, following", [
+    (990, [993, 1130]),
+    (1024, [1027, 1164]),
+    (1025, [963, 1028]),
+])
+def test_hold_sample_bounds_the_marks_of_a_window(mark, following):
+    # Symbol 7 starts at 960 and its window at 963: marks up to 963 + 64 - 10 + 7 = 1024 apply to it
+    _, windows = run_marks(RESET_V7, [0, mark], 400)
+    assert [w[0] for w in windows][7:9] == following
+
+
+def test_first_read_waits_for_hold_word():
+    ring, _ = run_marks(RESET_V7, [0], 256)
+    assert ring.window["start"] == 963 and ring.window["next_read"] == 240
+    stream(ring, 256, 1)
+    assert ring.window["next_read"] > 240
+
+
+@pytest.mark.parametrize("marks, anchor", [
+    ([0, 900, 930], 930),
+    ([0, 970, 1000], 1000),
+])
+def test_later_mark_replaces_one_not_reached(marks, anchor):
+    _, windows = run_marks(RESET_V7, marks, 400)
+    assert [w[0] for w in windows][:9] == FRAME_V7 + window_starts(RESET_V7, anchor, 2)
+
+
+def test_whole_periods_move_no_window():
+    config = RingConfig(symbol_log2=7, long_period=3, prefix_normal=9, prefix_long=20, advance=4)
+    frame = 20 + 2 * 9 + 3 * 128
+    _, windows = run_marks(config, [0, 2 * frame], 400)
+    assert [w[0] for w in windows][:9] == window_starts(config, 0, 9)
+
+
+NR_4096 = RingConfig(symbol_log2=12, long_period=2, prefix_normal=60, prefix_long=103, advance=16)
+
+
+@pytest.mark.parametrize("period, change_at, new_period, expected", [
+    (2, 1, 30, 8355 + 60 - 16),
+    (3, 3, 1, 12511 + 4199 + 103 - 16),
+])
+def test_period_change_while_reading(period, change_at, new_period, expected):
+    ring = Ring(12, replace(NR_4096, long_period=period, size=256), enabled=True)
+    words = []
+    word = 0
+    changed = False
+    while len([w for w in words if w.sos]) < change_at + 2:
+        words += stream(ring, word, 1, mark_at=(0, 0))
+        word += 1
+        if not changed and len([w for w in words if w.sos]) == change_at + 1:
+            ring.set_config(long_period=new_period)
+            changed = True
+    starts = [w[0] for w in windows_of(words)]
+    assert starts[change_at + 1] == expected
+
+
+def test_small_ring_overruns_in_hold():
+    ring, _ = run_marks(RESET_V7, [0], 40, size=4)
+    assert ring.overruns == 1 and not ring.anchored
 
 
 # Vectors
