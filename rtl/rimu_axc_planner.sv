@@ -23,7 +23,7 @@ module rimu_axc_planner (
     input  logic [15:0][11:0] ring_advance,
 
     input  logic [15:0][15:0] symbol_start,
-    input  logic [15:0][7:0]  symbol_index,
+    input  logic [15:0][7:0]  since_long,
     input  logic [15:0][15:0] drift,
     input  logic [15:0][15:0] drift_mark,
     input  logic [15:0][15:0] frame_anchor,
@@ -55,10 +55,11 @@ module rimu_axc_planner (
     output logic [1:0]        plan_offset,
     output logic [10:0]       plan_count,
     output logic [15:0]       plan_symbol_start,
-    output logic [7:0]        plan_symbol_index,
+    output logic [7:0]        plan_since_long,
     output logic              plan_new_frame,
     output logic [7:0]        plan_row,
     output logic [15:0]       plan_drift,
+    output logic [15:0]       plan_hold,
     output logic [15:0]       plan_windows
 );
 
@@ -152,7 +153,7 @@ module rimu_axc_planner (
 
     // Fetch the fields of the selected ring
     logic [15:0] op_symbol_start;
-    logic [7:0]  op_symbol_index;
+    logic [7:0]  op_since_long;
     logic [15:0] op_drift_mark;
     logic [15:0] op_frame_anchor;
     logic        op_frame_pending;
@@ -176,7 +177,7 @@ module rimu_axc_planner (
         field_overrun_count = '0;
         field_window_count = '0;
         op_symbol_start = '0;
-        op_symbol_index = '0;
+        op_since_long = '0;
         op_drift_mark = '0;
         op_frame_anchor = '0;
         op_frame_pending = '0;
@@ -199,7 +200,7 @@ module rimu_axc_planner (
             field_overrun_count = field_overrun_count | (overrun_count[r] & {8{ring_select[r]}});
             field_window_count = field_window_count | (window_count[r] & {16{ring_select[r]}});
             op_symbol_start = op_symbol_start | (symbol_start[r] & {16{ring_select[r]}});
-            op_symbol_index = op_symbol_index | (symbol_index[r] & {8{ring_select[r]}});
+            op_since_long = op_since_long | (since_long[r] & {8{ring_select[r]}});
             op_drift_mark = op_drift_mark | (drift_mark[r] & {16{ring_select[r]}});
             op_frame_anchor = op_frame_anchor | (frame_anchor[r] & {16{ring_select[r]}});
             op_frame_pending = op_frame_pending | (frame_pending[r] & ring_select[r]);
@@ -225,21 +226,23 @@ module rimu_axc_planner (
     // Sum the fetched fields in two steps, so that the ring select reaches
     // no more than a two-input adder: first the bases of both starts, the
     // drift and the advance, then the starts, the threshold and the ends
-    logic [15:0] prefix;
     logic [15:0] long_prefix;
     logic [15:0] symbol_length;
-    logic [7:0]  index_increment;
-    logic [7:0]  old_index;
-    logic [7:0]  new_index;
+    logic [15:0] half_symbol;
+    logic        long_symbol;
+    logic [15:0] long_symbol_base;
+    logic [15:0] normal_symbol_base;
 
     assign long_prefix = {4'd0, field_prefix_long};
-    assign prefix = (op_symbol_index == 8'd0) ? long_prefix : {4'd0, field_prefix_normal};
     assign symbol_length = 16'd1 << symbol_log2_used;
-    assign index_increment = op_symbol_index + 8'd1;
-    // Restart the count once the period is reached or passed, so that a
-    // period shortened below the count takes effect at the next symbol
-    assign old_index = ((field_long_period != 8'd0) && (index_increment >= field_long_period)) ? 8'd0 : index_increment;
-    assign new_index = (field_long_period == 8'd1) ? 8'd0 : 8'd1;
+    assign half_symbol = {1'b0, symbol_length[15:1]};
+
+    // The ring keeps the symbols since the last long prefix, so the period
+    // is compared when the symbol is planned. Both sums are made beside the
+    // compare, which only picks one.
+    assign long_symbol = (op_since_long >= field_long_period);
+    assign long_symbol_base = op_symbol_start + long_prefix;
+    assign normal_symbol_base = op_symbol_start + {4'd0, field_prefix_normal};
 
     // Locate rows from the ring's read position, or from the mark when freshly anchored
     logic [11:0] origin_group;
@@ -255,7 +258,9 @@ module rimu_axc_planner (
     logic [15:0] new_base;
     logic [15:0] drift_hold;
     logic [11:0] advance_hold;
+    logic [15:0] reach_hold;
     logic [15:0] frame_drift_hold;
+    logic        long_hold;
     logic        base_clock;
 
     rimu_clkgate u_base_gate (
@@ -266,11 +271,13 @@ module rimu_axc_planner (
     );
 
     always_ff @(posedge base_clock) begin
-        old_base <= op_symbol_start + prefix;
+        old_base <= long_symbol ? long_symbol_base : normal_symbol_base;
         new_base <= op_frame_anchor + long_prefix;
         drift_hold <= field_drift;
         advance_hold <= field_advance;
+        reach_hold <= {4'd0, field_advance} + half_symbol;
         frame_drift_hold <= field_drift - op_drift_mark;
+        long_hold <= long_symbol;
     end
 
     // Register the starts and the rest of the ring's plan inputs
@@ -279,8 +286,8 @@ module rimu_axc_planner (
     logic [15:0] new_start_hold;
     logic [15:0] old_next_hold;
     logic [15:0] new_next_hold;
-    logic [7:0]  old_index_hold;
-    logic [7:0]  new_index_hold;
+    logic [15:0] hold_lead_hold;
+    logic [7:0]  since_long_hold;
     logic        pending_hold;
     logic        fresh_hold;
     logic [3:0]  symbol_log2_hold;
@@ -299,12 +306,12 @@ module rimu_axc_planner (
 
     always_ff @(posedge fetch_clock) begin
         old_start_hold <= old_base - {4'd0, advance_hold} - drift_hold;
-        threshold_hold <= new_base - {4'd0, advance_hold};
+        threshold_hold <= new_base - reach_hold;
         new_start_hold <= new_base - {4'd0, advance_hold} - frame_drift_hold;
         old_next_hold <= old_base + symbol_length;
         new_next_hold <= new_base + symbol_length;
-        old_index_hold <= old_index;
-        new_index_hold <= new_index;
+        hold_lead_hold <= reach_hold - long_prefix;
+        since_long_hold <= long_hold ? 8'd1 : op_since_long + 8'd1;
         pending_hold <= op_frame_pending;
         fresh_hold <= op_frame_fresh;
         symbol_log2_hold <= symbol_log2_used;
@@ -314,8 +321,9 @@ module rimu_axc_planner (
         last_row_hold <= last_row;
     end
 
-    // Take the new frame once the old start reaches its threshold, by the
-    // sign of their modular difference, and always on a fresh anchor
+    // Take the new frame once the old start reaches its threshold, half a
+    // symbol ahead of the new window 0, by the sign of their modular
+    // difference, and always on a fresh anchor or a mark in the hold
     logic        start_behind;
     logic        switch_frame;
     logic [15:0] window_start;
@@ -349,9 +357,10 @@ module rimu_axc_planner (
         plan_offset <= window_start[1:0];
         plan_count <= word_count;
         plan_symbol_start <= switch_frame ? new_next_hold : old_next_hold;
-        plan_symbol_index <= switch_frame ? new_index_hold : old_index_hold;
+        plan_since_long <= switch_frame ? 8'd1 : since_long_hold;
         plan_new_frame <= switch_frame;
         plan_drift <= frame_drift_hold;
+        plan_hold <= (fresh_hold ? new_start_hold : old_start_hold) + hold_lead_hold;
         windows_result <= windows_hold;
     end
 

@@ -35,14 +35,15 @@ module rimu_axc_ring (
     input  logic [1:0]  plan_offset,
     input  logic [10:0] plan_count,
     input  logic [15:0] plan_symbol_start,
-    input  logic [7:0]  plan_symbol_index,
+    input  logic [7:0]  plan_since_long,
     input  logic        plan_new_frame,
     input  logic [7:0]  plan_row,
     input  logic [15:0] plan_drift,
+    input  logic [15:0] plan_hold,
     input  logic [15:0] plan_windows,
 
     output logic [15:0] symbol_start,
-    output logic [7:0]  symbol_index,
+    output logic [7:0]  since_long,
     output logic [15:0] drift,
     output logic [15:0] drift_mark,
     output logic [15:0] frame_anchor,
@@ -68,6 +69,7 @@ module rimu_axc_ring (
     logic        ready_now;
     logic        ready_after;
     logic        plan_clean;
+    logic        restart;
 
     // Take the partition event, decoded for this ring by its writer
     logic data_accept;
@@ -91,15 +93,31 @@ module rimu_axc_ring (
     assign written_two = ~written[13] & (|written[12:1]);
     assign overrun_hit = (state == STATE_READ) & ~written[13] & (written[12:0] > {3'b000, ring_last_row, 2'b00});
 
-    // Stop the ring, or take a mark
+    // Compare the write count with the word of the hold sample, the last
+    // sample whose mark can still begin a new frame at this window
+    logic [13:0] hold_word;
+    logic [1:0]  hold_position;
+    logic [13:0] hold_distance;
+    logic        holding;
+    logic        hold_reached;
+
+    assign hold_distance = hold_word - write_word;
+    assign holding = ~hold_distance[13];
+    assign hold_reached = holding & ((|hold_distance) | (event_mark_position <= hold_position));
+
+    // Stop the ring, or take a mark. A mark up to the hold sample comes
+    // before the window's first read and plans the window again as window 0
+    // of the new frame.
     logic kill;
     logic mark_taken;
     logic anchor;
+    logic replan;
     logic disturb;
 
     assign kill = ~ring_enable | loss | overrun_hit;
     assign mark_taken = mark & ~kill;
     assign anchor = mark_taken & (state == STATE_OFF);
+    assign replan = mark_taken & (state == STATE_READ) & hold_reached;
     assign disturb = kill | mark | slip;
 
     // Apply planner results only to an undisturbed ring. An overrun needs
@@ -122,6 +140,8 @@ module rimu_axc_ring (
             state_next = STATE_START;
         end else if (start_done) begin
             state_next = STATE_READ;
+        end else if (replan) begin
+            state_next = STATE_START;
         end else if (window_done) begin
             state_next = STATE_START;
         end
@@ -148,6 +168,20 @@ module rimu_axc_ring (
         end
     end
 
+    // Keep the hold and the window count of the first plan when the window
+    // is planned again
+    always_ff @(posedge clk_core) begin
+        if (!core_reset_n) begin
+            restart <= 1'b0;
+        end else if (kill) begin
+            restart <= 1'b0;
+        end else if (replan) begin
+            restart <= 1'b1;
+        end else if (start_done) begin
+            restart <= 1'b0;
+        end
+    end
+
     // Request the planner
     assign plan_request = (state == STATE_START);
 
@@ -163,7 +197,7 @@ module rimu_axc_ring (
             ready_now <= 1'b0;
             ready_after <= 1'b0;
         end else begin
-            ready_now <= reading & written_one & ~bank_busy[read_word[1:0]];
+            ready_now <= reading & written_one & ~bank_busy[read_word[1:0]] & ~holding;
             ready_after <= reading & written_two & ~bank_busy[next_bank] & (remaining != 11'd1);
         end
     end
@@ -196,6 +230,24 @@ module rimu_axc_ring (
             read_fill <= 1'b0;
             read_sos <= read_sos & read_fill;
         end
+    end
+
+    // Hold the first read until the hold sample's word is written
+    logic hold_load;
+    logic hold_clock;
+
+    assign hold_load = start_done & ~restart;
+
+    rimu_clkgate u_hold_gate (
+        .clk       (clk_core),
+        .enable    (hold_load),
+        .test_mode (test_mode),
+        .gated_clk (hold_clock)
+    );
+
+    always_ff @(posedge hold_clock) begin
+        hold_word <= plan_hold[15:2];
+        hold_position <= plan_hold[1:0];
     end
 
     // Hold the window offset
@@ -271,7 +323,7 @@ module rimu_axc_ring (
 
     always_ff @(posedge symbol_clock) begin
         symbol_start <= plan_symbol_start;
-        symbol_index <= plan_symbol_index;
+        since_long <= plan_since_long;
     end
 
     // Count slips of the current frame; the scheduler supplies the sums
@@ -324,7 +376,7 @@ module rimu_axc_ring (
             frame_fresh <= 1'b0;
         end else if (mark_taken) begin
             frame_pending <= 1'b1;
-            frame_fresh <= frame_fresh | anchor;
+            frame_fresh <= frame_fresh | anchor | replan;
         end else if (new_frame) begin
             frame_pending <= 1'b0;
             frame_fresh <= 1'b0;
@@ -385,7 +437,7 @@ module rimu_axc_ring (
     logic window_count_load;
     logic window_count_clock;
 
-    assign window_count_load = start_done | ~core_reset_n;
+    assign window_count_load = (start_done & ~restart) | ~core_reset_n;
 
     rimu_clkgate u_window_count_gate (
         .clk       (clk_core),

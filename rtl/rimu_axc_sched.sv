@@ -74,14 +74,15 @@ module rimu_axc_sched (
     logic [1:0]        plan_offset;
     logic [10:0]       plan_count;
     logic [15:0]       plan_symbol_start;
-    logic [7:0]        plan_symbol_index;
+    logic [7:0]        plan_since_long;
     logic              plan_new_frame;
     logic [7:0]        plan_row;
     logic [15:0]       plan_drift;
+    logic [15:0]       plan_hold;
     logic [15:0]       plan_windows;
 
     logic [15:0][15:0] symbol_start;
-    logic [15:0][7:0]  symbol_index;
+    logic [15:0][7:0]  since_long;
     logic [15:0][15:0] drift;
     logic [15:0][15:0] drift_mark;
     logic [15:0][15:0] frame_anchor;
@@ -142,13 +143,14 @@ module rimu_axc_sched (
             .plan_offset         (plan_offset),
             .plan_count          (plan_count),
             .plan_symbol_start   (plan_symbol_start),
-            .plan_symbol_index   (plan_symbol_index),
+            .plan_since_long     (plan_since_long),
             .plan_new_frame      (plan_new_frame),
             .plan_row            (plan_row),
             .plan_drift          (plan_drift),
+            .plan_hold           (plan_hold),
             .plan_windows        (plan_windows),
             .symbol_start        (symbol_start[r]),
-            .symbol_index        (symbol_index[r]),
+            .since_long          (since_long[r]),
             .drift               (drift[r]),
             .drift_mark          (drift_mark[r]),
             .frame_anchor        (frame_anchor[r]),
@@ -182,7 +184,7 @@ module rimu_axc_sched (
         .ring_prefix_long    (ring_prefix_long),
         .ring_advance        (ring_advance),
         .symbol_start        (symbol_start),
-        .symbol_index        (symbol_index),
+        .since_long          (since_long),
         .drift               (drift),
         .drift_mark          (drift_mark),
         .frame_anchor        (frame_anchor),
@@ -212,10 +214,11 @@ module rimu_axc_sched (
         .plan_offset         (plan_offset),
         .plan_count          (plan_count),
         .plan_symbol_start   (plan_symbol_start),
-        .plan_symbol_index   (plan_symbol_index),
+        .plan_since_long     (plan_since_long),
         .plan_new_frame      (plan_new_frame),
         .plan_row            (plan_row),
         .plan_drift          (plan_drift),
+        .plan_hold           (plan_hold),
         .plan_windows        (plan_windows)
     );
 
