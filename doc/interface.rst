@@ -372,7 +372,9 @@ reg_addr[7:0]``, for ``reg_addr`` from 0x1000 to 0x13FF.
    * - 0x0104 + 32r
      - ``RING_MEM[r]``
      - RW
-     - 7:0 base row, 16:8 size in rows (1 to 256)
+     - 7:0 base row, 16:8 size in rows (1 to 256, and at least
+       ``(S/2 - P_long + V + 32) / 16`` for the ring to keep its windows, see
+       Windows)
      - base 64c, size 64
    * - 0x0108 + 32r
      - ``RING_SYMBOL[r]``
@@ -448,8 +450,9 @@ the number of slips counted since that frame's mark.
 
 A mark on an anchored ring begins a new frame with anchor ``A'`` once the
 ring reaches it: the first window whose start under the old frame would be
-at or beyond ``A' + P_long - V`` is instead window 0 of the new frame. When
-frames are a whole number of symbols long, no window moves.
+at or beyond ``A' + P_long - V - S/2`` is instead window 0 of the new frame.
+When frames are a whole number of long-prefix periods long, no window moves.
+A later mark replaces one that the ring has not reached yet.
 
 A window is read as its words are written. A word is read only after it was
 written, and only while the writer cannot overwrite it before it is read.
@@ -458,6 +461,12 @@ still has to read, the ring has an overrun. It then counts it, stops at
 once, cuts any window that it has started, and becomes unanchored. A cut
 window is shorter than ``S / 4`` words, and the FFT recognises it by the
 next ``fft_sos`` of the same tag.
+The first word of a window is read only once the word that holds sample
+``B + S/2 - P_long + V`` has been written, where ``B`` is the window's start
+under the old frame, so that every mark that the rule above can apply to the
+window has come in by then. The ring keeps the window's words meanwhile, so
+a ring of fewer than ``(S/2 - P_long + V + 32) / 16`` rows has an overrun at
+every window.
 
 Changes to ``RING_MEM``, ``RING_SYMBOL``, ``RING_PREFIX`` and
 ``RING_ADVANCE`` take effect at the next window that the ring starts. The
