@@ -465,8 +465,8 @@ The first word of a window is read only once the word that holds sample
 ``B + S/2 - P_long + V`` has been written, where ``B`` is the window's start
 under the old frame, so that every mark that the rule above can apply to the
 window has come in by then. The ring keeps the window's words meanwhile, so
-a ring of fewer than ``(S/2 - P_long + V + 32) / 16`` rows has an overrun at
-every window.
+it needs at least ``(S/2 - P_long + V + 32) / 16`` rows to keep its windows,
+and a ring too small for the wait has an overrun at every window.
 
 Changes to ``RING_MEM``, ``RING_SYMBOL``, ``RING_PREFIX`` and
 ``RING_ADVANCE`` take effect at the next window that the ring starts. The

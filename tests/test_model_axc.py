@@ -354,6 +354,13 @@ def test_period_change_while_reading(period, change_at, new_period, expected):
     assert starts[change_at + 1] == expected
 
 
+@pytest.mark.parametrize("phase", [0, 1, 2, 3])
+def test_ring_of_least_size_keeps_its_windows(phase):
+    rows = -(-(64 - 10 + 7 + 32) // 16)
+    ring, windows = run_marks(RESET_V7, [phase], 700, size=rows)
+    assert ring.overruns == 0 and len(windows) >= 20
+
+
 def test_small_ring_overruns_in_hold():
     ring, _ = run_marks(RESET_V7, [0], 40, size=4)
     assert ring.overruns == 1 and not ring.anchored
