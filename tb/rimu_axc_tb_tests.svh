@@ -1,12 +1,16 @@
 // Rimu-AXC top-level bench runs
 
-    // Sustained workload: sixteen backlogged rings, aligned windows
+    // Sustained workload: sixteen backlogged rings, windows that start inside words on every ring.
+    // Prefixes 9 and 73 with advance 0 to 3 by carrier move the start phase from window to window.
     task automatic run_workload();
         int fill_cycles;
         int measure_cycles;
         longint start_beats;
         int start_of [16];
+        int window_starts;
+        int fill_reads;
         int rate;
+        int slot_rate;
         fill_cycles = 4800;
         measure_cycles = 2000;
         power_up();
@@ -14,8 +18,8 @@
         // Configure four pass-through partitions and sixteen rings
         for (int a = 0; a < 4; a++) antenna_passthrough(a, 4'hF, 4, 1);
         for (int r = 0; r < 16; r++) begin
-            ring_setup(r, 7, 7, 12, 20, 0);
-            ck_vector[r] = 0;
+            ring_setup(r, 7, 7, 9, 73, r % 4);
+            ck_vector[r] = 1 + r % 4;
             ring_enable(r);
         end
         cycles(100);
@@ -26,17 +30,32 @@
         cycles(fill_cycles);
         $display("filled: %0d words delivered", beats);
 
-        // Measure with ready high
+        // Measure with ready high, counting the windows that start inside a word.
+        // The anchors fall on word boundaries, so the start's offset from the anchor gives its phase.
         ready_mode = 1;
         cycles(40);
         start_beats = beats;
         for (int r = 0; r < 16; r++) start_of[r] = beats_of[r];
+        window_starts = 0;
+        fill_reads = 0;
         gap_watch = 1;
-        cycles(measure_cycles);
+        repeat (measure_cycles) begin
+            @(posedge clk_core);
+            if (fft_valid && fft_ready && fft_sos) begin
+                window_starts++;
+                if (((int'(fft_data[27:0]) - ck_anchor[fft_tag]) & 3) != 0) fill_reads++;
+            end
+        end
         gap_watch = 0;
         rate = int'(((beats - start_beats) * 1000 + measure_cycles / 2) / measure_cycles);
+        slot_rate = int'(((beats - start_beats + fill_reads) * 1000 + measure_cycles / 2) / measure_cycles);
+        $display("%0d words in %0d cycles, %0d of %0d windows started inside a word: %0d reads per 1000 cycles",
+                 beats - start_beats, measure_cycles, fill_reads, window_starts, slot_rate);
         $display("FIGURE words_per_kcycle %0d", rate);
-        if (rate < 1000) fail($sformatf("%0d words per 1000 cycles with sixteen rings backlogged", rate));
+
+        // Every cycle must grant a read: a word or the fill read of a window that starts inside a word
+        if (slot_rate < 1000) fail($sformatf("%0d reads per 1000 cycles with sixteen rings backlogged", slot_rate));
+        if (fill_reads == 0) fail("no window started inside a word in the measurement");
         for (int r = 0; r < 16; r++) begin
             if (beats_of[r] - start_of[r] < measure_cycles / 32)
                 fail($sformatf("ring %0d got %0d words in the measurement", r, beats_of[r] - start_of[r]));
