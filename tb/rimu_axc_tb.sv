@@ -635,9 +635,9 @@ module rimu_axc_tb;
         if (fft_valid && fft_ready && rst_core_n) begin
             beats++;
             beats_of[fft_tag]++;
-            // Judge gaps inside windows only: a window's first word waits for its
-            // hold sample to be written, which a ring that has caught up with its
-            // writer meets at every window start
+            // Judge gaps inside windows only. A window's first word waits for the
+            // planner, which serves one window start at a time, and for its hold
+            // sample to be written.
             if (gap_watch && gap_last[fft_tag] > 0 && !fft_sos && beats - gap_last[fft_tag] > gap_most[fft_tag])
                 gap_most[fft_tag] = int'(beats - gap_last[fft_tag]);
             gap_last[fft_tag] = beats;
