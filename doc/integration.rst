@@ -37,7 +37,11 @@ register clock pins (top clock slew record, commit 3c43e97), and its
 post-route repair runs a second round on the first round's converged route
 (record of the top probe route, repair and final route, commit 6186f75).
 No routed layout has these changes yet, so the figures below are those of run
-fbef1f6's layout, and the next top run will replace them.
+fbef1f6's layout, and the next top run will replace them. The top's RTL has
+changed since as well, in its window planning and its register port (Rimu-AXC
+interface, Windows and Register access against a reset). Its ports, outline
+and pin placement are unchanged, and every top figure below is of the RTL
+before that change.
 
 Every view is written by ``make handoff`` from each level's final layout
 into ``build/handoff/rimu_ant/`` and ``build/handoff/rimu_axc/``, and read

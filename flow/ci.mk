@@ -5,7 +5,7 @@ CI_JOBS ?= 3
 
 .PHONY: ci ci-models ci-fourstate ci-flat ci-function-ant ci-function-axc ci-flow-ant ci-early-axc
 
-# Run the four groups side by side, each with its own output folder
+# Run the groups side by side, each with its own output folder
 ci:
 	$(MAKE) -j4 --no-print-directory ci-models ci-fourstate ci-flat ci-function-ant ci-function-axc ci-flow-ant ci-early-axc
 	@echo "ci: every check passed"

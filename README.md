@@ -17,22 +17,17 @@ and SIGNOFF OPEN for the top.
 
 The design is **not signed off**. The partition `rimu_ant` is: its whole
 sign-off run at the 58% outline gives SIGNOFF PASS with 27 checks passed
-(partition at 58% record, commit d417733), and the same run on its rebuild
-from an empty build folder at commit 5b23590 gave the same layout and
-the same verdict and figures, as did a second rebuild at commit 6c954be
-(SIGNOFF PASS, 28 passed), and a third at commit 56c2f14 (SIGNOFF PASS, 27
-passed; record of the rebuild with the second round routed where it
-changed). The top `rimu_axc` is routed around that
-partition to zero router violations (top run of flow commit 21599ac,
-record of that run, with the threshold-voltage swap stage on its routed
-database), and its whole sign-off run at commit 21599ac gives SIGNOFF FAIL
-with 26 checks passed: setup is met at every corner (+5.9 ps at SS), and
-the misses stood under pending rows whose text no longer fitted (now
-rewritten): hold -3.7 ps at FF on 1 endpoint, clock slew at TT on 6 pins,
-clk_core port skew at FF (52.1 ps against 50.9 ps) and 111 slew pins at
-SS. The project
-needs the machine's `signoff`
-command; only its SIGNOFF PASS counts as signed off.
+(partition at 58% record, commit d417733), and so does each rebuild of it
+from an empty build folder since, the latest in the top run of the window
+planning mends (record of that run). The top's RTL changed at commit
+760633d and the commits around it (window planning and the register port,
+see Status), and no top of the present RTL has been routed or signed off
+yet. The last top judged by its whole sign-off run is that of flow commit
+21599ac, on the RTL before these changes: SIGNOFF FAIL with 26 checks
+passed, setup met at every corner (+5.9 ps at SS), hold -3.7 ps at FF on
+1 endpoint, clock slew at TT on 6 pins, clk_core port skew at FF (52.1 ps
+against 50.9 ps) and 111 slew pins at SS. The project needs the machine's
+`signoff` command; only its SIGNOFF PASS counts as signed off.
 
 ## Targets
 
@@ -54,8 +49,8 @@ c1da5c4 with the merge fence that the flow now takes).
 | Setup, sign-off, every mode and corner | no negative slack | +126.9 ps at SS (sign-off) | run fbef1f6 -42.8 ps at SS on 33 endpoints (sign-off, miss), -55.6 ps at SS flat (miss); earlier top -100.1 ps at SS (sign-off, miss) |
 | Hold, sign-off, every mode and corner | no negative slack | +2.0 ps at FF (sign-off) | run fbef1f6 -29.3 ps at FF on 80 endpoints, -16.9 ps at TT (sign-off, miss), -66.7 ps at FF flat (miss); earlier top -74.9 ps at FF (sign-off, miss) |
 | Partition throughput | at least 500 samples per 1,000 cycles | 500 (sign-off bench) | |
-| Output throughput | at least 1,000 words per 1,000 cycles | | 1000 (top bench `test=workload`) |
-| Cells after synthesis | planned 29,000 and 34,000 (specification, Size) | 27,900 | 33,860 (top units record) |
+| Output throughput | at least 1,000 words per 1,000 cycles | | 981 (top bench `test=workload` at commit 6919fcd, 38 of 50 windows starting inside a word; miss, see Status) |
+| Cells after synthesis | planned 29,000 and 34,000 (specification, Size) | 27,900 | 35,562 (top synthesis of commit 760633d, 4.6% over the plan by the rings' first-read wait; 33,860 before it, top units record) |
 | Utilization | 58% and 52% (+- 3) | 58.2% routed | run fbef1f6 50.8% routed; earlier top 49.7% routed |
 | Plain channels | at most 12 um | none | run fbef1f6 widest 1.86 um routed |
 | Outline | die 8,150 to 9,050 um2 and 124,000 to 135,000 um2 | 130.032 x 66.150 um, 8,601.6 um2 | 913.140 x 145.800 um, 133,136 um2 (fixed in the flow, trials 1 to 5); earlier top 888.9 x 145.8 um |
@@ -80,6 +75,17 @@ Closed, each by the runs named in the records:
 - The specification and interface, the reference models, the RTL of the
   partition (frozen), both testbenches (every run passes), mutants and
   coverage at both levels (in CI), and the constraints of both modes.
+- The top's window planning and register port, mended at commit 760633d
+  and the commits around it (record of the window planning and register
+  port mends): a frame mark now reaches the window that the frame rule
+  gives it, a mark a few samples off the old symbol grid no longer makes
+  the ring send a symbol twice (the rule now switches at the first window
+  whose old start is at or beyond A' + P_long - V - S/2, and a window's
+  first read waits for the word that holds its last such mark), a new
+  long-prefix period acts at the next symbol, and a register read that a
+  short core reset meets takes a response that the core holds stable. The
+  top bench has a phase for each that fails on the RTL before the mend,
+  and every run passes after it.
 - The flow from synthesis to GDS with the post-route repair as a default
   stage (`make repair`), and the partition's views written one corner a
   session on the read-back extraction; at the top, a probe route, the
@@ -103,9 +109,33 @@ Closed, each by the runs named in the records:
   offset in the schedule, and the partition's arrival figures for each
   corner (clock targets record).
 
-Open at the top (record of the top run of flow commit 1d9fe3f, record of
-the top probe route, repair and final route, the release 1.0 record, and
-the record of the top clock tree on fast buffers):
+Open at the top:
+
+- No routed top of the present RTL. Its layout (record of the window
+  planning mends) is described there, stage by stage, as far as it went.
+- Output throughput: the top bench's workload now starts windows inside a
+  word on every ring (prefixes 9 and 73, advance 0 to 3), and gives 981
+  words per 1,000 cycles with 38 of 50 windows starting inside a word in
+  the 2,000 cycles measured, against the goal of 1,000 (pending row). Each
+  such window costs one fill read, which makes no output word, as the
+  interface's Output stream section states. Words and fill reads together
+  fill every cycle.
+- A window's first word waits for the planner, which starts one ring's
+  window about every six cycles. In the workload, sixteen rings that end
+  their windows together leave the last one waiting up to 73 words for its
+  next window's first word. The bench's round-robin gap check judges gaps
+  inside windows only for that reason.
+- Flat timing of the shift mode now times the registers behind clock gates
+  (`make flat` reads run-time copies of the kit's clock-gate Liberty, and
+  the integration guide says how to time the delivered shift constraints).
+  The flat shift results of the earlier layouts below were made without
+  them and timed only the ungated registers. No layout has been timed flat
+  with the mended script.
+
+Earlier tops, all of the RTL before the window planning and register port
+mends (record of the top run of flow commit 1d9fe3f, record of the top
+probe route, repair and final route, the release 1.0 record, and the record
+of the top clock tree on fast buffers):
 
 - The top rebuilt from an empty build folder at flow commits 0569ad4 to
   c6018cf (record of the rebuild with the second round routed where it
@@ -131,7 +161,8 @@ the record of the top clock tree on fast buffers):
   setup from -40.6 to +5.1 ps with 58 cells swapped and no wire moved.
   Clock targets miss insertion (662.0 ps at SS), skew (112.0 ps at SS,
   114.0 ps at FF) and the bank offset at SS (22.7 ps off); flat timing
-  passes shift at SS and FF, and misses func hold at FF (-3.7 ps, as
+  passed shift at SS and FF with the registers behind clock gates
+  untimed, and misses func hold at FF (-3.7 ps, as
   sign-off) and func setup at SS (-30.0 ps from `scan_in[3]` into `u_ant3`,
   which sign-off's view timing meets at +5.9 ps; not read further); scan
   shift, four-state, area (hold buffers 3.87%, SLVT 12.72%) and floorplan
@@ -231,7 +262,8 @@ OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the
 ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 The test command is `make ci`. It runs the model tests, the four-state
-reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both
+reset simulation, the flat timing check on a clock-gated register pair,
+`signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the partition flow through global placement with its constraint and
 floorplan checks, the partition's views, and `signoff run --early` at both
 levels. It takes about 20 minutes on 15 cores.
@@ -259,6 +291,7 @@ levels. It takes about 20 minutes on 15 cores.
 | `make flat MODE=... CORNER=...` | flat timing of the top with the partition's netlist and parasitics in every copy |
 | `bash tests/scan/run.sh` | scan shift through every chain of the partition's netlist; `LEVEL=rimu_axc` for the top's, with the partition in every copy |
 | `bash tests/fourstate/run.sh` | four-state simulation after reset |
+| `bash tests/flat/run.sh` | flat timing of a register behind a clock gate in the shift mode, which must fail with the kit's clock-gate Liberty and pass with the mended copies |
 
 ## Documents
 
