@@ -488,3 +488,16 @@ the clock tree. Area is standard-cell area without taps.
      - 0
      - 0 markers (round 1)
      -
+   * - `Window planning and register port mends; top of that RTL <top_window_planning.rst>`_
+     - 769e530
+     - RTL mends with a failing-then-passing bench phase each, function
+       checks pass (bench 20 of 20, coverage, mutants 26 of 30 and 14 of
+       20), workload 981 words per 1,000 cycles; partition rebuilt, SIGNOFF
+       PASS as before; top of the new RTL to its global route (+0.3 ps at
+       SS, -43.1 ps at FF, no overflow), route not finished; not signed off
+     - +0.3
+     - 0
+     - -43.1
+     - 0
+     -
+     - 27,581 (synthesis)

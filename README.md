@@ -111,8 +111,11 @@ Closed, each by the runs named in the records:
 
 Open at the top:
 
-- No routed top of the present RTL. Its layout (record of the window
-  planning mends) is described there, stage by stage, as far as it went.
+- No routed top of the present RTL. Its layout at 13 threads (record of
+  the window planning and register port mends) reached its global route
+  with setup met at SS (+0.3 ps), hold at FF at -43.1 ps ahead of the
+  post-route repair, and no overflow. Its route, repair, sign-off, flat
+  timing and own checks have not run.
 - Output throughput: the top bench's workload now starts windows inside a
   word on every ring (prefixes 9 and 73, advance 0 to 3), and gives 981
   words per 1,000 cycles with 38 of 50 windows starting inside a word in
