@@ -494,10 +494,13 @@ the clock tree. Area is standard-cell area without taps.
        checks pass (bench 20 of 20, coverage, mutants 26 of 30 and 14 of
        20), workload 981 words per 1,000 cycles; partition rebuilt, SIGNOFF
        PASS as before; top of the new RTL to its global route (+0.3 ps at
-       SS, -43.1 ps at FF, no overflow), route not finished; not signed off
-     - +0.3
+       SS, -43.1 ps at FF, no overflow) and its first repair round's
+       route (0 markers after seven passes; -38.2 ps at SS, -13.8 ps at
+       FF on its extraction); the second round stopped once on DRT-1231
+       and had not ended; not signed off
+     - -38.2
+     - -205.2
+     - -13.8
      - 0
-     - -43.1
-     - 0
-     -
+     - 0 markers (round 1)
      - 27,581 (synthesis)

@@ -212,15 +212,82 @@ netlist was made by the same flow in a private folder from the same RTL
    picture``): partitions (green) flush south, banks (grey) beside them,
    scheduler, output stage and register file north of the centre
 
+Route and repair rounds
+-----------------------
+
+The probe route (one router pass) ended at 01:14 with 17,025 markers, as
+the flow intends; the stages after it ran in the next session from the
+saved databases (``make LEVEL=rimu_axc THREADS=13 gds``, from 02:48), the
+first half beside a ``make ci`` dry run (a clean clone of commit 88270f9
+with an empty home folder, at the lowest priority: ``ci: every check
+passed`` in 94 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS
+     - Hold WNS at FF
+     - Note
+   * - Probe route's extraction
+     - -53.4 ps (TNS -491.7 ps)
+     - -44.0 ps
+     - hold -26.8 ps at SS
+   * - First repair round, estimate
+     - +15.7 ps
+     - +5.0 ps
+     - 895 slew buffers in 880 nets, 53 setup endpoints repaired, 331
+       hold buffers; 1,468 cells added, resized or moved, 49,237 wires
+       taken off
+   * - First round's route, extraction
+     - -38.2 ps (TNS -205.2 ps)
+     - -13.8 ps
+     - the whole top routed again from the guides: 18,288, 2,035, 1,049,
+       24, 3, 3 and 0 markers in seven passes, 2 h 32 min (the first two
+       passes beside the dry run)
+   * - Second repair round, estimate
+     - +15.7 ps
+     - +5.0 ps
+     - 23 clock net drivers upsized (up to 238.0 ps at SS on
+       ``clknet_leaf_61_clk_core``), 125 slew buffers in 194 nets, 29
+       setup endpoints, 81 hold buffers; 261 cells changed and 207 row
+       neighbours, 883 nets touched, 386 wires taken off
+
+As in the earlier RTL's tops, each repair round lost setup between its
+estimate and its route: 53.9 ps in the first round.
+
+.. figure:: images/rimu_axc_760633d_round1_route.png
+
+   The top of commit 760633d after its first repair round's route
+   (``make LEVEL=rimu_axc THREADS=2 PICTURE_STAGE=5_4_round1 picture``)
+
+The second round's router, which routes only the touched nets but passes
+over the whole top, left 6,258 markers after its first pass (41 minutes)
+and 1,902 after its second (42 minutes), and then stopped on a pin that no
+change had touched::
+
+    [ERROR DRT-1231] Pin u_output.ring\[14\].samples\[67\]$_DFF_P_/SE does not have access point
+
+The stage wrote that pin to its list and ran the round again from the
+first round's database with the pin's net routed again too (07:07). That
+second attempt was in its router's first pass when this record was
+written (07:30); it stops with the session, and the next call of the
+stage starts from the same first round with the pin listed.
+
 Not done in this run
 --------------------
 
-The probe route began at 00:33, beside the function checks and a ``make
-ci``, and was at 90% of its one pass with 11,742 markers at 01:13, more
-slowly than the 22 minutes of the earlier RTL's probe at the same threads
-without that load. The repair rounds, the swap stage, the finish, the stream,
-the top's whole sign-off run, the flat timing of both modes with the
-mended clock-gate Liberty, the scan shift simulation and the own target
-scripts have not run on the top of this RTL. The top's latest whole
+The second repair round, the swap stage, the finish, the stream, the
+top's whole sign-off run, the flat timing of both modes with the mended
+clock-gate Liberty, the scan shift simulation and the own target scripts
+have not run to an end on the top of this RTL. The top's latest whole
 sign-off figures remain those of flow commit 21599ac, on the RTL before
 the mends.
+
+The partition's own checks on its rebuilt final layout ran at 2 threads
+beside the top's second round: scan shift (``bash tests/scan/run.sh
+rimu_ant``: both chains shift all 5,536 flops), and the area, clock and
+floorplan targets (``make LEVEL=rimu_ant TARGETS_STAGE=6_final targets
+clocks floorplan-targets``) each print PASS, with the figures of the
+README's targets table (hold buffers 5.03%, SLVT 5.74%, utilization
+58.2%, skew 42.2 ps at SS and 34.2 ps at FF, insertion 303.5 ps at SS).

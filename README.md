@@ -21,8 +21,9 @@ sign-off run at the 58% outline gives SIGNOFF PASS with 27 checks passed
 from an empty build folder since, the latest in the top run of the window
 planning mends (record of that run). The top's RTL changed at commit
 760633d and the commits around it (window planning and the register port,
-see Status), and no top of the present RTL has been routed or signed off
-yet. The last top judged by its whole sign-off run is that of flow commit
+see Status), and no top of the present RTL has been finished or signed
+off yet: its layout has reached the route of its first post-route repair
+round. The last top judged by its whole sign-off run is that of flow commit
 21599ac, on the RTL before these changes: SIGNOFF FAIL with 26 checks
 passed, setup met at every corner (+5.9 ps at SS), hold -3.7 ps at FF on
 1 endpoint, clock slew at TT on 6 pins, clk_core port skew at FF (52.1 ps
@@ -111,11 +112,20 @@ Closed, each by the runs named in the records:
 
 Open at the top:
 
-- No routed top of the present RTL. Its layout at 13 threads (record of
+- No finished top of the present RTL. Its layout at 13 threads (record of
   the window planning and register port mends) reached its global route
   with setup met at SS (+0.3 ps), hold at FF at -43.1 ps ahead of the
-  post-route repair, and no overflow. Its route, repair, sign-off, flat
-  timing and own checks have not run.
+  post-route repair, and no overflow. Its first repair round met +15.7 ps
+  and +5.0 ps on its estimate, and that round's route of the whole top
+  converged to 0 markers in seven passes, at -38.2 ps of setup at SS and
+  -13.8 ps of hold at FF on its extraction. The second round (+15.7 ps and
+  +5.0 ps on its estimate) stopped in its router on a pin without an
+  access point (DRT-1231) on a net that it had not changed, and its
+  second attempt, with that net routed again, had not ended. The swap,
+  finish, sign-off, flat timing and own checks have not run on it. On
+  this machine the first round's route took 2 h 32 min at 13 threads, and
+  the second round's router, which routes 883 touched nets, still passes
+  over the whole top at about 41 minutes a pass.
 - Output throughput: the top bench's workload now starts windows inside a
   word on every ring (prefixes 9 and 73, advance 0 to 3), and gives 981
   words per 1,000 cycles with 38 of 50 windows starting inside a word in
