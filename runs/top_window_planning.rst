@@ -254,7 +254,17 @@ passed`` in 94 minutes).
        neighbours, 883 nets touched, 386 wires taken off
 
 As in the earlier RTL's tops, each repair round lost setup between its
-estimate and its route: 53.9 ps in the first round.
+estimate and its route: 53.9 ps in the first round. A read of the first
+round's route in OpenROAD at 2 threads (its database with its extraction
+at both corners, propagated clocks) gives 12 setup endpoints under zero at
+SS, ten of them at -6 to -38 ps on the output stage's ``fft_data``
+registers and the rings' ``drift[15]``, and 10 hold endpoints under zero at
+FF, seven of them scan inputs of the writers' registers. On the worst,
+``antenna[3].u_writer.merge_data[105]`` to ``u_output.fft_data[105]``
+(-38.2 ps), a first-round wire buffer ``wire23112`` (BUFx2) drives 45.5 fF
+of routed wire at 290.7 ps of slew and the buffer after it takes 367.0 ps;
+the capture clock arrives 114.1 ps before the launch clock (498.8 against
+612.9 ps). The second round's slew repair works on such nets.
 
 .. figure:: images/rimu_axc_760633d_round1_route.png
 
