@@ -255,8 +255,8 @@ passed`` in 94 minutes).
 
 As in the earlier RTL's tops, each repair round lost setup between its
 estimate and its route: 53.9 ps in the first round. A read of the first
-round's route in OpenROAD at 2 threads (its database with its extraction
-at both corners, propagated clocks) gives 12 setup endpoints under zero at
+round's route (``runs/scripts/routed_paths.tcl``: its database with its
+extraction at both corners, propagated clocks) gives 12 setup endpoints under zero at
 SS, ten of them at -6 to -38 ps on the output stage's ``fft_data``
 registers and the rings' ``drift[15]``, and 10 hold endpoints under zero at
 FF, seven of them scan inputs of the writers' registers. On the worst,
