@@ -284,6 +284,34 @@ second attempt was in its router's first pass when this record was
 written (07:30); it stops with the session, and the next call of the
 stage starts from the same first round with the pin listed.
 
+Swap trial on the first round's route
+-------------------------------------
+
+To learn what the second round buys, the flow's threshold-voltage swap
+stage ran on the first round's routed database and extraction in a trial
+folder beside the second round (``make LEVEL=rimu_axc
+BUILD_ROOT=<trial folder> THREADS=2 tcl TCL=flow/swap.tcl`` with
+``SWAP_INPUT=5_4_round1`` and the top's swap margins of 5, 5 and 3 ps; 16
+minutes)::
+
+    5_4_repair_swap_before ss: setup WNS -38.2 ps, TNS -205.2 ps, hold WNS 5.5 ps
+    5_4_repair_swap_before ff: setup WNS 284.3 ps, TNS 0.0 ps, hold WNS -13.8 ps
+    swap: setup, 19 of 19 swaps kept
+    swap: hold, 23 of 29 swaps kept
+    swap: slew, 65 of 116 driver swaps kept
+    5_4_repair_swap_after ss: setup WNS 6.5 ps, TNS 0.0 ps, hold WNS 18.7 ps
+    5_4_repair_swap_after ff: setup WNS 284.3 ps, TNS 0.0 ps, hold WNS -1.4 ps
+    swap: 107 cells changed flavour, none added, moved or resized
+
+Its slew report leaves 99 pins over 250 ps, the worst 677.9 ps at
+``wire16792/A`` (behind the BUFx2 wire buffer of the worst setup path
+above), 23 of them on ``u_ant3`` receive data pins. So on this layout the
+swap alone meets setup and comes within 1.4 ps of hold on the first
+round's wires, and the second round's own work is the slew: its estimate
+repaired 194 slew nets with 125 buffers and 23 clock drivers. The trial's
+database is not the flow's product and was neither finished nor signed
+off.
+
 Not done in this run
 --------------------
 
