@@ -125,7 +125,11 @@ Open at the top:
   finish, sign-off, flat timing and own checks have not run on it. On
   this machine the first round's route took 2 h 32 min at 13 threads, and
   the second round's router, which routes 883 touched nets, still passes
-  over the whole top at about 41 minutes a pass.
+  over the whole top at about 41 minutes a pass. A trial of the swap stage
+  on the first round's route, in a folder of its own, met setup (+6.5 ps at
+  SS) and left hold at -1.4 ps at FF and 99 slew pins over 250 ps (worst
+  677.9 ps), with 107 cells swapped and no wire moved; it was not finished
+  or signed off.
 - Output throughput: the top bench's workload now starts windows inside a
   word on every ring (prefixes 9 and 73, advance 0 to 3), and gives 981
   words per 1,000 cycles with 38 of 50 windows starting inside a word in
