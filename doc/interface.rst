@@ -386,8 +386,8 @@ listed fields read as zero, and writes to them are ignored.
      - ``RING_MEM[r]``
      - RW
      - 7:0 base row, 16:8 size in rows (1 to 256, and at least
-       ``(S/2 - P_long + V + 32) / 16`` for the ring to keep its windows, see
-       Windows)
+       ``(64 - P_normal + V) / 16``, at most 4, for the ring to keep its
+       windows, see Windows)
      - base 64c, size 64
    * - 0x0108 + 32r
      - ``RING_SYMBOL[r]``
@@ -466,9 +466,16 @@ the number of slips counted since that frame's mark.
 
 A mark on an anchored ring begins a new frame with anchor ``A'`` once the
 ring reaches it: the first window whose start under the old frame would be
-at or beyond ``A' + P_long - V - S/2`` is instead window 0 of the new frame.
-When frames are a whole number of long-prefix periods long, no window moves.
-A later mark replaces one that the ring has not reached yet.
+at or beyond ``A' + P_normal - V - 32`` is instead window 0 of the new
+frame. A mark after the last sample of a window and up to 32 samples after
+the next old symbol start therefore makes that symbol's window window 0,
+which starts after the window before it while ``P_long`` is at least ``V``,
+so that no sample goes out twice. When frames are a whole number of
+long-prefix periods long and ``P_long`` is at least ``P_normal - 32``, no
+window moves. A later mark replaces one that the ring has not reached yet.
+A mark inside a window, after the wait below, applies to the next window;
+window 0 can then start before the end of the window just sent, whose
+samples from there on go out twice.
 
 A window is read as its words are written. A word is read only after it was
 written, and only while the writer cannot overwrite it before it is read.
@@ -478,11 +485,18 @@ once, cuts any window that it has started, and becomes unanchored. A cut
 window is shorter than ``S / 4`` words, and the FFT recognises it by the
 next ``fft_sos`` of the same tag.
 The first word of a window is read only once the word that holds sample
-``B + S/2 - P_long + V`` has been written, where ``B`` is the window's start
-under the old frame, so that every mark that the rule above can apply to the
-window has come in by then. The ring keeps the window's words meanwhile, so
-it needs at least ``(S/2 - P_long + V + 32) / 16`` rows to keep its windows,
-and a ring too small for the wait has an overrun at every window.
+``B + 32 - P_normal + V`` has been written, where ``B`` is the window's
+start, so that every mark that the rule above can apply to the window has
+come in by then. The wait ends at most 32 samples after ``B``, since ``V``
+is at most ``P_normal``. A mark up to that sample makes the waiting window
+window 0 of the new frame, which then waits in the same way from its own
+start. The ring keeps the window's words meanwhile, so it needs at least
+``(64 - P_normal + V) / 16`` rows, at most 4, to keep its windows, and a
+ring too small for the wait has an overrun at every window. After a mark
+inside a window, window 0 starts up to ``S - 34 + P_normal - P_long``
+samples before the end of the window just sent; a ring that no longer
+holds those samples has an overrun there and is anchored again by the next
+strobe.
 
 Changes to ``RING_MEM``, ``RING_SYMBOL``, ``RING_PREFIX`` and
 ``RING_ADVANCE`` take effect at the next window that the ring starts. The

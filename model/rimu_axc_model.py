@@ -5,6 +5,9 @@ from dataclasses import dataclass, field, replace
 SAMPLES_PER_WORD = 4
 BANKS = 4
 OVERRUN_MARGIN_WORDS = 4
+# A mark makes window 0 of its frame out of the first window whose old start
+# is at or beyond A' + P_normal - V - FRAME_REACH
+FRAME_REACH = 32
 
 
 @dataclass
@@ -137,9 +140,10 @@ class Ring:
             self.begin_frame(anchor)
             self.plan_window()
         elif self.window is not None and anchor <= self.window["hold"]:
-            # The window waits for this mark: it becomes window 0 of the new frame
+            # The window waits for this mark: it becomes window 0 of the new
+            # frame, and waits in turn for the hold sample of its new start
             self.begin_frame(anchor)
-            self.open_window(self.window["hold"])
+            self.open_window()
         else:
             self.pending_anchor = anchor
 
@@ -157,16 +161,16 @@ class Ring:
         config = self.config
         return self.symbol_start + config.prefix(self.symbol, self.last_long) - config.advance - self.drift
 
-    def hold_sample(self, old_start):
-        """Last sample whose mark can still make the window window 0 of a new frame."""
+    def hold_sample(self, start):
+        """Last sample whose mark can still make a window at start window 0 of a new frame."""
         config = self.config
-        return old_start + config.symbol_length // 2 - config.prefix_long + config.advance
+        return start + FRAME_REACH - config.prefix_normal + config.advance
 
     def takes_pending(self, old_start):
         if self.pending_anchor is None:
             return False
         config = self.config
-        threshold = self.pending_anchor + config.prefix_long - config.advance - config.symbol_length // 2
+        threshold = self.pending_anchor + config.prefix_normal - config.advance - FRAME_REACH
         return old_start >= threshold
 
     def next_window_start(self):
@@ -191,13 +195,13 @@ class Ring:
         self.drift = self.slips_since_mark
         self.pending_anchor = None
 
-    def open_window(self, hold):
+    def open_window(self):
         start = self.old_window_start()
         length = self.config.symbol_length
         self.window = {
             "start": start,
             "length": length,
-            "hold": hold,
+            "hold": self.hold_sample(start),
             "next_read": start // SAMPLES_PER_WORD,
             "last_read": (start + length - 1) // SAMPLES_PER_WORD,
             "words_out": 0,
@@ -210,11 +214,9 @@ class Ring:
 
     def plan_window(self):
         """Plan the next window as the last one ends; its first read waits for its hold sample."""
-        old_start = self.old_window_start()
-        hold = self.hold_sample(old_start)
-        if self.takes_pending(old_start):
+        if self.takes_pending(self.old_window_start()):
             self.begin_frame(self.pending_anchor)
-        self.open_window(hold)
+        self.open_window()
         self.windows_started += 1
 
     # Read side

@@ -227,22 +227,22 @@ module rimu_axc_planner (
     // no more than a two-input adder: first the bases of both starts, the
     // drift and the advance, then the starts, the threshold and the ends
     logic [15:0] long_prefix;
+    logic [15:0] normal_prefix;
     logic [15:0] symbol_length;
-    logic [15:0] half_symbol;
     logic        long_symbol;
     logic [15:0] long_symbol_base;
     logic [15:0] normal_symbol_base;
 
     assign long_prefix = {4'd0, field_prefix_long};
+    assign normal_prefix = {4'd0, field_prefix_normal};
     assign symbol_length = 16'd1 << symbol_log2_used;
-    assign half_symbol = {1'b0, symbol_length[15:1]};
 
     // The ring keeps the symbols since the last long prefix, so the period
     // is compared when the symbol is planned. Both sums are made beside the
     // compare, which only picks one.
     assign long_symbol = (op_since_long >= field_long_period);
     assign long_symbol_base = op_symbol_start + long_prefix;
-    assign normal_symbol_base = op_symbol_start + {4'd0, field_prefix_normal};
+    assign normal_symbol_base = op_symbol_start + normal_prefix;
 
     // Locate rows from the ring's read position, or from the mark when freshly anchored
     logic [11:0] origin_group;
@@ -253,11 +253,16 @@ module rimu_axc_planner (
     assign origin_row = op_frame_fresh ? op_mark_row : op_read_row;
     assign last_row = field_size[7:0] - 8'd1;
 
-    // Register the bases
+    // Register the bases. The frame rule reaches 32 samples ahead of the
+    // window that a normal prefix would give at the mark.
+    localparam logic [15:0] FRAME_REACH = 16'd32;
+
     logic [15:0] old_base;
     logic [15:0] new_base;
+    logic [15:0] new_normal_base;
     logic [15:0] drift_hold;
     logic [11:0] advance_hold;
+    logic [15:0] normal_hold;
     logic [15:0] reach_hold;
     logic [15:0] frame_drift_hold;
     logic        long_hold;
@@ -273,9 +278,11 @@ module rimu_axc_planner (
     always_ff @(posedge base_clock) begin
         old_base <= long_symbol ? long_symbol_base : normal_symbol_base;
         new_base <= op_frame_anchor + long_prefix;
+        new_normal_base <= op_frame_anchor + normal_prefix;
         drift_hold <= field_drift;
         advance_hold <= field_advance;
-        reach_hold <= {4'd0, field_advance} + half_symbol;
+        normal_hold <= normal_prefix;
+        reach_hold <= {4'd0, field_advance} + FRAME_REACH;
         frame_drift_hold <= field_drift - op_drift_mark;
         long_hold <= long_symbol;
     end
@@ -306,11 +313,11 @@ module rimu_axc_planner (
 
     always_ff @(posedge fetch_clock) begin
         old_start_hold <= old_base - {4'd0, advance_hold} - drift_hold;
-        threshold_hold <= new_base - reach_hold;
+        threshold_hold <= new_normal_base - reach_hold;
         new_start_hold <= new_base - {4'd0, advance_hold} - frame_drift_hold;
         old_next_hold <= old_base + symbol_length;
         new_next_hold <= new_base + symbol_length;
-        hold_lead_hold <= reach_hold - long_prefix;
+        hold_lead_hold <= reach_hold - normal_hold;
         since_long_hold <= long_hold ? 8'd1 : op_since_long + 8'd1;
         pending_hold <= op_frame_pending;
         fresh_hold <= op_frame_fresh;
@@ -321,9 +328,9 @@ module rimu_axc_planner (
         last_row_hold <= last_row;
     end
 
-    // Take the new frame once the old start reaches its threshold, half a
-    // symbol ahead of the new window 0, by the sign of their modular
-    // difference, and always on a fresh anchor or a mark in the hold
+    // Take the new frame once the old start reaches its threshold,
+    // A' + P_normal - V - 32, by the sign of their modular difference, and
+    // always on a fresh anchor or a mark in the hold
     logic        start_behind;
     logic        switch_frame;
     logic [15:0] window_start;
@@ -360,7 +367,8 @@ module rimu_axc_planner (
         plan_since_long <= switch_frame ? 8'd1 : since_long_hold;
         plan_new_frame <= switch_frame;
         plan_drift <= frame_drift_hold;
-        plan_hold <= (fresh_hold ? new_start_hold : old_start_hold) + hold_lead_hold;
+        // The hold sample follows the window's own start, in either frame
+        plan_hold <= window_start + hold_lead_hold;
         windows_result <= windows_hold;
     end
 

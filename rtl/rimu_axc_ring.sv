@@ -168,8 +168,8 @@ module rimu_axc_ring (
         end
     end
 
-    // Keep the hold and the window count of the first plan when the window
-    // is planned again
+    // Keep the window count of the first plan when the window is planned
+    // again
     always_ff @(posedge clk_core) begin
         if (!core_reset_n) begin
             restart <= 1'b0;
@@ -232,11 +232,13 @@ module rimu_axc_ring (
         end
     end
 
-    // Hold the first read until the hold sample's word is written
+    // Hold the first read until the hold sample's word is written. Every
+    // plan loads it, a window planned again too, so that the hold follows
+    // the window's start.
     logic hold_load;
     logic hold_clock;
 
-    assign hold_load = start_done & ~restart;
+    assign hold_load = start_done;
 
     rimu_clkgate u_hold_gate (
         .clk       (clk_core),

@@ -10,8 +10,8 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from rimu_axc_model import (Ring, RingConfig, Top, align_window, window_reads,  # noqa: E402
-                            window_starts, word_address)
+from rimu_axc_model import (FRAME_REACH, Ring, RingConfig, Top, align_window,  # noqa: E402
+                            window_reads, window_starts, word_address)
 import gen_axc_cases  # noqa: E402
 
 NR_128 = dict(symbol_log2=7, long_period=7, prefix_normal=9, prefix_long=73)
@@ -220,9 +220,9 @@ def test_period_change_counts_from_last_long_prefix():
 def test_overrun_stops_ring():
     config = RingConfig(base=0, size=8, **NR_128)
     ring = Ring(0, config, enabled=True)
-    first = stream(ring, 0, 20, mark_at=(0, 0))
+    first = stream(ring, 0, 30, mark_at=(0, 0))
     assert first and first[0].sos
-    fill(ring, 20, 60)
+    fill(ring, 30, 60)
     assert ring.overruns == 1 and not ring.anchored
     assert drain(ring) == []
 
@@ -300,19 +300,20 @@ def test_mark_just_after_symbol_start_takes_that_symbol():
 
 @pytest.mark.parametrize("mark, following", [
     (990, [993, 1130]),
-    (1024, [1027, 1164]),
-    (1025, [963, 1028]),
+    (993, [996, 1133]),
+    (994, [963, 997]),
 ])
 def test_hold_sample_bounds_the_marks_of_a_window(mark, following):
-    # Symbol 7 starts at 960 and its window at 963: marks up to 963 + 64 - 10 + 7 = 1024 apply to it
+    # Symbol 7 starts at 960 and its window at 963: marks up to 963 + 32 - 9 + 7 = 993 apply to it
     _, windows = run_marks(RESET_V7, [0, mark], 400)
     assert [w[0] for w in windows][7:9] == following
 
 
 def test_first_read_waits_for_hold_word():
-    ring, _ = run_marks(RESET_V7, [0], 256)
+    # The window at 963 waits for sample 993, in word 248
+    ring, _ = run_marks(RESET_V7, [0], 248)
     assert ring.window["start"] == 963 and ring.window["next_read"] == 240
-    stream(ring, 256, 1)
+    stream(ring, 248, 1)
     assert ring.window["next_read"] > 240
 
 
@@ -356,14 +357,57 @@ def test_period_change_while_reading(period, change_at, new_period, expected):
 
 @pytest.mark.parametrize("phase", [0, 1, 2, 3])
 def test_ring_of_least_size_keeps_its_windows(phase):
-    rows = -(-(64 - 10 + 7 + 32) // 16)
+    rows = -(-(FRAME_REACH - 9 + 7 + 32) // 16)
+    assert rows == 4
     ring, windows = run_marks(RESET_V7, [phase], 700, size=rows)
     assert ring.overruns == 0 and len(windows) >= 20
 
 
 def test_small_ring_overruns_in_hold():
-    ring, _ = run_marks(RESET_V7, [0], 40, size=4)
+    ring, _ = run_marks(RESET_V7, [0], 40, size=3)
     assert ring.overruns == 1 and not ring.anchored
+
+
+# Four carrier rings of one antenna share its 256 rows: each keeps its
+# windows in 64 rows at S = 4,096, whatever the advance
+NR_4096_FOUR = RingConfig(symbol_log2=12, long_period=14, prefix_normal=288, prefix_long=352)
+
+
+@pytest.mark.parametrize("advance", [0, 96, 192, 288])
+def test_ring_of_64_rows_keeps_windows_of_4096(advance):
+    config = replace(NR_4096_FOUR, advance=advance)
+    ring, windows = run_marks(config, [5], 3 * 1150, size=64)
+    assert ring.overruns == 0 and len(windows) >= 3
+    assert_whole_windows(windows, 4096)
+
+
+# A waiting mark that moves a window earlier: the wait counts from the
+# window's new start (S = 1,024, P 9 and 10, period 7, V = 6). Symbol 6 has
+# its window at 6,202 to 7,225; the mark on 6,886 makes symbol 7's window
+# (7,236) window 0 of the new frame, at 6,890.
+RESET_1024_V6 = RingConfig(symbol_log2=10, advance=6)
+
+
+def test_moved_window_waits_from_its_new_start():
+    ring, windows = run_marks(RESET_1024_V6, [0, 6886], 2400, size=24)
+    starts = [w[0] for w in windows]
+    assert starts[6:9] == [6202, 6890, 6890 + 1024 + 9]
+    assert ring.overruns == 0
+    assert_whole_windows(windows, 1024)
+
+
+def test_moved_window_hold_follows_its_start():
+    ring, _ = run_marks(RESET_1024_V6, [0, 6886], 1807)
+    window = ring.window
+    assert window["start"] == 6890
+    assert window["hold"] == 6890 + FRAME_REACH - 9 + 6
+
+
+# A window planned again for a mark waits for the hold sample of its new
+# start, so a second mark before that sample replaces the first
+def test_replanned_window_takes_a_later_mark():
+    _, windows = run_marks(RESET_V7, [0, 990, 1020], 400)
+    assert [w[0] for w in windows][:9] == FRAME_V7 + window_starts(RESET_V7, 1020, 2)
 
 
 # Vectors
