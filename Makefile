@@ -9,7 +9,11 @@ LEVEL ?= rimu_ant
 THREADS ?= 4
 TRIAL_CELLS ?= 8 9 10
 
+# Keep the names that the level's settings bring, so that a call of another
+# level's make from here runs with that level's own settings alone
+VARIABLES_BEFORE_LEVEL := $(.VARIABLES)
 include flow/$(LEVEL).mk
+LEVEL_VARIABLES := $(filter-out $(VARIABLES_BEFORE_LEVEL) VARIABLES_BEFORE_LEVEL,$(.VARIABLES))
 
 export LEVEL THREADS
 export TMPDIR := /tmp

@@ -35,9 +35,11 @@ else
 
 views: $(PARTITION_VIEWS)
 
-# Build the views with the partition's own settings
+# Build the views with the partition's own settings. The top's exported
+# settings are taken out of the call's environment, since the partition's
+# defaults (REPAIR_ROUNDS, the repair margins) would otherwise take them.
 $(PARTITION_VIEWS) &: $(VIEW_INPUTS)
-	$(MAKE) LEVEL=$(PARTITION) views
+	env $(addprefix -u ,$(LEVEL_VARIABLES)) $(MAKE) LEVEL=$(PARTITION) views
 
 # Rebuild the top's stages when the views' content changes, and on changes
 # to its own hooks. The stamp is taken as make starts, so views that one
