@@ -385,9 +385,8 @@ listed fields read as zero, and writes to them are ignored.
    * - 0x0104 + 32r
      - ``RING_MEM[r]``
      - RW
-     - 7:0 base row, 16:8 size in rows (1 to 256, and at least
-       ``(64 - P_normal + V) / 16``, at most 4, for the ring to keep its
-       windows, see Windows)
+     - 7:0 base row, 16:8 size in rows (1 to 256; a ring of 4 rows or more
+       keeps its windows through the first-read wait, see Windows)
      - base 64c, size 64
    * - 0x0108 + 32r
      - ``RING_SYMBOL[r]``
@@ -490,9 +489,10 @@ start, so that every mark that the rule above can apply to the window has
 come in by then. The wait ends at most 32 samples after ``B``, since ``V``
 is at most ``P_normal``. A mark up to that sample makes the waiting window
 window 0 of the new frame, which then waits in the same way from its own
-start. The ring keeps the window's words meanwhile, so it needs at least
-``(64 - P_normal + V) / 16`` rows, at most 4, to keep its windows, and a
-ring too small for the wait has an overrun at every window. After a mark
+start. The ring keeps the window's words meanwhile. A ring of at least
+``(64 - P_normal + V) / 16`` rows, and at least 2, keeps its windows, so 4
+rows always do, and a ring too small for the wait has an overrun at every
+window. After a mark
 inside a window, window 0 starts up to ``S - 34 + P_normal - P_long``
 samples before the end of the window just sent; a ring that no longer
 holds those samples has an overrun there and is anchored again by the next

@@ -368,6 +368,15 @@ def test_small_ring_overruns_in_hold():
     assert ring.overruns == 1 and not ring.anchored
 
 
+@pytest.mark.parametrize("normal, long, advance", [(100, 120, 0), (288, 352, 0), (288, 352, 288), (9, 10, 9)])
+def test_two_rows_and_the_wait_keep_windows(normal, long, advance):
+    config = RingConfig(symbol_log2=7, prefix_normal=normal, prefix_long=long, advance=advance)
+    rows = max(2, -(-(64 - normal + advance) // 16))
+    for phase in range(4):
+        ring, windows = run_marks(config, [phase], 1500, size=rows)
+        assert ring.overruns == 0 and len(windows) >= 10
+
+
 # Four carrier rings of one antenna share its 256 rows: each keeps its
 # windows in 64 rows at S = 4,096, whatever the advance
 NR_4096_FOUR = RingConfig(symbol_log2=12, long_period=14, prefix_normal=288, prefix_long=352)
