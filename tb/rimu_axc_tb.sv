@@ -288,7 +288,7 @@ module rimu_axc_tb;
     bit ck_slack [16] = '{default: 0};
     bit ck_maybe_new [16] = '{default: 0};
     int ck_mark_shift [16] = '{default: 0};
-    // Window order in a timeline: the latest window start, the last sample sent, and P_long - V - S/2 of that window
+    // Window order in a timeline: the latest window start, the last sample sent, and P_normal - V - 32 of that window
     bit ck_has_last [16] = '{default: 0};
     int ck_last_first [16] = '{default: 0};
     int ck_last_end [16] = '{default: 0};
@@ -390,8 +390,8 @@ module rimu_axc_tb;
         advance = config_value(r, use_new, 4);
         start = ck_anchor[r] + ck_symbol_start[r] + prefix_of(normal, long_prefix, period, ck_symbol[r], ck_last_long[r]) - advance;
         new_frame = 0;
-        // The first window whose old start is at or beyond A' + P_long - V - S/2 is window 0 of the new frame
-        if (ck_pending[r] && start >= ck_pending_anchor[r] + long_prefix - advance - (1 << config_value(r, use_new, 0)) / 2) begin
+        // The first window whose old start is at or beyond A' + P_normal - V - 32 is window 0 of the new frame
+        if (ck_pending[r] && start >= ck_pending_anchor[r] + normal - advance - 32) begin
             new_frame = 1;
             start = ck_pending_anchor[r] + long_prefix - advance;
         end
@@ -554,7 +554,7 @@ module rimu_axc_tb;
             end
             if (!ck_has_last[r] || first > ck_last_first[r]) begin
                 ck_last_first[r] = first;
-                ck_last_margin[r] = cf_long[r] - cf_advance[r] - symbol_length / 2;
+                ck_last_margin[r] = cf_normal[r] - cf_advance[r] - 32;
             end
             if (!ck_has_last[r] || first + symbol_length - 1 > ck_last_end[r]) ck_last_end[r] = first + symbol_length - 1;
             ck_has_last[r] = 1;
@@ -569,7 +569,7 @@ module rimu_axc_tb;
             ck_length[r] = (1 << cf_log2[r]) / 4;
             ck_complete[r]--;
             ck_last_end[r] = ck_next[r] - 4 * ck_word[r] + (1 << cf_log2[r]) - 1;
-            ck_last_margin[r] = cf_long[r] - cf_advance[r] - (1 << cf_log2[r]) / 2;
+            ck_last_margin[r] = cf_normal[r] - cf_advance[r] - 32;
         end else if (!ck_in_window[r] && values[0] == value_at(ck_map[r], ck_next[r])) begin
             fail($sformatf("ring %0d window %0d goes on past its %0d words (sample %0d)", r, ck_windows[r] - 1, ck_length[r], values[0]));
             ck_in_window[r] = 1;
@@ -840,8 +840,8 @@ module rimu_axc_tb;
                     if (low != high) fail("bench: mid-traffic strobe on an anchored ring");
                     // A window sent before its mark was seen must start before the mark's threshold
                     if (ck_has_last[r] && ck_last_first[r] >= low + ck_last_margin[r]) begin
-                        fail($sformatf("ring %0d sent its window at sample %0d before the mark at sample %0d, which makes it window 0 of a new frame at %0d",
-                                       r, ck_last_first[r], low, low + ck_last_margin[r] + (1 << cf_log2[r]) / 2));
+                        fail($sformatf("ring %0d sent its window at sample %0d before the mark at sample %0d, whose threshold at %0d makes it window 0 of a new frame",
+                                       r, ck_last_first[r], low, low + ck_last_margin[r]));
                         ck_last_bad[r] = 1;
                     end
                     ck_pending[r] = 1;

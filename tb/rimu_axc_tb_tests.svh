@@ -1079,8 +1079,9 @@
 
     // Marks near an old symbol start (S = 128, P 9 and 10, period 7, V = 7: frames of seven symbols, 960 samples).
     // On A + 960, a frame of one long-prefix period: no window moves, window 0 at 963. Three samples late, on
-    // A + 1923: the old symbol 7 window at 1923 is at or beyond 1923 + 10 - 7 - 64, so window 0 replaces it
-    // at 1926. One sample early, on A + 2882: the window at 2886 moves to 2885.
+    // A + 1923: the old symbol 7 window at 1923 is at or beyond 1923 + 9 - 7 - 32, so window 0 replaces it
+    // at 1926. One sample early, on A + 2882: the window at 2886 is the first at or beyond 2882 + 9 - 7 - 32 = 2852,
+    // so it moves to 2885.
     task automatic phase_mark_offsets(input int r);
         int base;
         $display("phase: frame marks near an old symbol start, ring %0d", r);
