@@ -288,6 +288,8 @@ module rimu_axc_tb;
     bit ck_slack [16] = '{default: 0};
     bit ck_maybe_new [16] = '{default: 0};
     int ck_mark_shift [16] = '{default: 0};
+    // A frame begun as a later mark came, its window 0 still to come
+    bit ck_frame_begun [16] = '{default: 0};
     // Window order in a timeline: the latest window start, the last sample sent, and P_normal - V - 32 of that window
     bit ck_has_last [16] = '{default: 0};
     int ck_last_first [16] = '{default: 0};
@@ -397,6 +399,15 @@ module rimu_axc_tb;
         end
         return start;
     endfunction
+
+    task automatic begin_frame(input int r);
+        ck_anchor[r] = ck_pending_anchor[r];
+        ck_symbol[r] = 0;
+        ck_last_long[r] = 0;
+        ck_symbol_start[r] = 0;
+        ck_pending[r] = 0;
+        $display("ring %0d new frame at sample %0d", r, ck_anchor[r]);
+    endtask
 
     task automatic commit_config(input int r);
         cf_log2[r] = nf_log2[r];
@@ -516,21 +527,17 @@ module rimu_axc_tb;
                 end
                 if (!skip) begin
                     if (use_new) commit_config(r);
-                    if (new_frame) begin
+                    if (new_frame || ck_frame_begun[r]) begin
                         // A mark far from the old symbol grid puts window 0 over the end of the old frame's last window
                         if (ck_has_last[r] && !ck_last_bad[r] && first <= ck_last_end[r])
                             $display("ring %0d window 0 of the new frame at sample %0d overlaps the old frame's last window up to sample %0d, as the frame rule places it",
                                      r, value_at(ck_map[r], first), value_at(ck_map[r], ck_last_end[r]));
-                        ck_anchor[r] = ck_pending_anchor[r];
-                        ck_symbol[r] = 0;
-                        ck_last_long[r] = 0;
-                        ck_symbol_start[r] = 0;
-                        ck_pending[r] = 0;
-                        $display("ring %0d new frame at sample %0d", r, ck_anchor[r]);
                     end else if (ck_has_last[r] && first <= ck_last_end[r]) begin
                         fail($sformatf("ring %0d window %0d at sample %0d overlaps the window before it in its frame: samples %0d to %0d sent twice", r,
                                        ck_windows[r], value_at(ck_map[r], first), value_at(ck_map[r], first), value_at(ck_map[r], ck_last_end[r])));
                     end
+                    if (new_frame) begin_frame(r);
+                    ck_frame_begun[r] = 0;
                 end
             end
 
@@ -817,6 +824,8 @@ module rimu_axc_tb;
         int count;
         int low;
         int high;
+        int reached_start;
+        bit reached;
         if (paused) begin
             for (int a = 0; a < 4; a++) link_hold[a] = 1;
             for (int a = 0; a < 4; a++) wait (link_held[a]);
@@ -844,10 +853,21 @@ module rimu_axc_tb;
                                        r, ck_last_first[r], low, low + ck_last_margin[r]));
                         ck_last_bad[r] = 1;
                     end
+                    // Begin the frame of a mark that the ring has reached, so that this mark does not replace it.
+                    // The ring plans its next window once the window before has been read, and a paused strobe
+                    // leaves it the time to do so.
+                    if (ck_pending[r] && !ck_in_window[r] && !ck_maybe_new[r] && nf_state[r] == 0) begin
+                        reached_start = expected_start(r, 0, reached);
+                        if (reached) begin
+                            begin_frame(r);
+                            ck_frame_begun[r] = 1;
+                        end
+                    end
                     ck_pending[r] = 1;
                     ck_pending_anchor[r] = low;
                 end else begin
                     ck_mode[r] = 1;
+                    ck_frame_begun[r] = 0;
                     ck_low[r] = low;
                     ck_high[r] = high;
                     ck_stop_at[r] = 0.0;

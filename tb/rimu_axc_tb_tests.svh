@@ -183,6 +183,7 @@
         cycles(400);
         for (int a = 0; a < 4; a++) expect_windows(4 * a, 10, "all unaligned");
         phase_late_marks(0);
+        phase_replanned_window(0);
     endtask
 
     // Four carriers at 4/3 in phase: partition words every second cycle
@@ -1114,4 +1115,19 @@
         change_ring(r, 8, 1, 60, 103, 16);
         if (nf_must_at[r] != ck_windows[r]) fail("bench: the period change did not land early in window 3");
         expect_starts(r, base, '{87, 403, 719, 1078, 1437}, "with period 3 made 1 in window 3");
+    endtask
+
+    // A window planned again takes a later mark (S = 128, P 9 and 10, period 7, V = 7). The windows start at 3, 140,
+    // 277, 414, 551, 688 and 825, and symbol 7, long, at 963 waits for sample 963 + 32 - 9 + 7 = 993. A mark on
+    // A + 993 plans it again as window 0 at 993 + 10 - 7 = 996, which waits for 996 + 30 = 1026, so a mark on A + 1026
+    // plans it once more, at 1029, then 1029 + 128 + 9 = 1166. Neither 963 nor 996 is sent.
+    task automatic phase_replanned_window(input int r);
+        int base;
+        $display("phase: a window planned again takes a later mark, ring %0d", r);
+        phase_begin(r, 7, 7, 9, 10, 7);
+        phase_anchor(r, base);
+        strobe_at(r, base + 993);
+        strobe_at(r, base + 1026);
+        expect_starts(r, base, '{3, 140, 277, 414, 551, 688, 825, 1029, 1166}, "with a second mark on a window planned again");
+        expect_status(r, 1, 0, 0);
     endtask
