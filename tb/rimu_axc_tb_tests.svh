@@ -961,13 +961,16 @@
         expect_status(0, 1, 0, 0);
         expect_status(1, 1, 0, 0);
         expect_frames();
+        phase_moved_window(0);
     endtask
 
     // Window planning phases: frame marks and period changes at chosen samples, each with the list of window
     // starts that the rules under Windows give. Starts are listed from the first anchor A of the phase.
 
-    // Stop every ring but one, configure that one from scratch and enable it, unanchored, with only its link running
-    task automatic phase_begin(input int r, input int log2, input int period, input int normal, input int long_prefix, input int advance);
+    // Stop every ring but one, configure that one from scratch at its reset base and enable it, unanchored, with
+    // only its carrier running on its link
+    task automatic phase_begin(input int r, input int log2, input int period, input int normal, input int long_prefix, input int advance,
+                               input int rows = 64);
         for (int q = 0; q < 16; q++) begin
             if (ring_on[q]) begin
                 ring_stops(q, 250.0);
@@ -977,6 +980,7 @@
         end
         cycles(300);
         for (int q = 0; q < 16; q++) ring_stopped(q);
+        wr(ring_reg(r, RING_MEM), (rows << 8) | (64 * (r % 4)));
         wr(ring_reg(r, RING_SYMBOL), (period << 8) | log2);
         wr(ring_reg(r, RING_PREFIX), (long_prefix << 16) | normal);
         wr(ring_reg(r, RING_ADVANCE), advance);
@@ -989,7 +993,7 @@
         ck_vector[r] = -1;
         ck_mark_shift[r] = 0;
         ck_pending[r] = 0;
-        for (int a = 0; a < 4; a++) if (a != r / 4) link_mask[a] = 0;
+        for (int a = 0; a < 4; a++) link_mask[a] = (a == r / 4) ? 1 << (r % 4) : 0;
         ready_mode = 1;
         ring_enable(r);
         link_hold[r / 4] = 0;
@@ -1115,6 +1119,23 @@
         change_ring(r, 8, 1, 60, 103, 16);
         if (nf_must_at[r] != ck_windows[r]) fail("bench: the period change did not land early in window 3");
         expect_starts(r, base, '{87, 403, 719, 1078, 1437}, "with period 3 made 1 in window 3");
+    endtask
+
+    // A pending mark that moves a window earlier (S = 1,024, P 9 and 10, period 7, V = 6, a ring of 24 rows). The
+    // first frame's windows start at 4, 1037, 2070, 3103, 4136, 5169 and 6202 (to 7225), and symbol 7, long, would
+    // have its window at 7236. A mark on A + 6886 comes after the wait of the window at 6202 (6202 + 32 - 9 + 6 =
+    // 6231), so it waits until the next plan: 7236 is at or beyond 6886 + 9 - 6 - 32 = 6857, and window 0 starts at
+    // 6886 + 10 - 6 = 6890, then 6890 + 1024 + 9 = 7923. Window 0 waits for sample 6890 + 32 - 9 + 6 = 6919, written
+    // before the window at 6202 ends at 7225, so the ring holds samples 6890 to 7225 for it, 85 of its 96 words, and
+    // has no overrun.
+    task automatic phase_moved_window(input int r);
+        int base;
+        $display("phase: a pending mark that moves a window earlier, ring %0d of 24 rows", r);
+        phase_begin(r, 10, 7, 9, 10, 6, 24);
+        phase_anchor(r, base);
+        strobe_at(r, base + 6886);
+        expect_starts(r, base, '{4, 1037, 2070, 3103, 4136, 5169, 6202, 6890, 7923}, "with a mark that moves a window earlier");
+        expect_status(r, 1, 0, 0);
     endtask
 
     // A window planned again takes a later mark (S = 128, P 9 and 10, period 7, V = 7). The windows start at 3, 140,
