@@ -213,6 +213,7 @@
         end
         rd_expect(ant_reg(0, DROP_COUNT), 32'd0, "DROP_COUNT");
         rd_expect(ant_reg(0, ANT_STATUS), 32'd0, "ANT_STATUS with the link idle");
+        phase_four_rings();
     endtask
 
     // Each receive reset alone in mid-traffic
@@ -1151,4 +1152,61 @@
         strobe_at(r, base + 1026);
         expect_starts(r, base, '{3, 140, 277, 414, 551, 688, 825, 1029, 1166}, "with a second mark on a window planned again");
         expect_status(r, 1, 0, 0);
+    endtask
+
+    // Four carrier rings of antenna 0 at S = 4,096 (k = 12, P 288 and 352, period 14), each at its reset place of
+    // 64 rows (256 words), with advances 0, 96, 192 and 288 and the carriers at 4/3, one sample every 8 cycles each.
+    // Window 0 of ring c covers A + 352 - V to A + 4447 - V, 1,024 words, and its first read waits for sample
+    // A + 352 - V + 32 - 288 + V = A + 96, at most 32 samples past its start, so every ring sends the window whole
+    // with no overrun. The next window starts at A + 352 + 4096 + 288 - V = A + 4736 - V and is judged for 3,000
+    // cycles after the last ring has finished window 0.
+    task automatic phase_four_rings();
+        int advance [4];
+        int completed [4];
+        int started [4];
+        int waited;
+        bit whole;
+        advance = '{0, 96, 192, 288};
+        $display("phase: four rings of 64 rows at S = 4,096 on antenna 0");
+
+        // Stop the rings and set them up for long symbols
+        for (int r = 0; r < 4; r++) begin
+            ring_stops(r, 250.0);
+            wr(ring_reg(r, RING_CTRL), 32'd0);
+            ring_on[r] = 0;
+        end
+        cycles(300);
+        for (int r = 0; r < 4; r++) begin
+            ring_stopped(r);
+            rd_expect(ring_reg(r, RING_MEM), (32'd64 << 8) | (32'd64 * r), $sformatf("RING_MEM[%0d]", r), 32'h0001_FFFF);
+            ring_setup(r, 12, 14, 288, 352, advance[r]);
+            completed[r] = ck_complete[r];
+            started[r] = ck_windows[r];
+            ring_enable(r);
+        end
+
+        // Anchor all four on one strobe and wait for their first windows
+        link_hold[0] = 0;
+        cycles(100);
+        strobe(0);
+        waited = 0;
+        do begin
+            cycles(100);
+            waited += 100;
+            whole = 1;
+            for (int r = 0; r < 4; r++) if (ck_complete[r] == completed[r]) whole = 0;
+        end while (!whole && waited < 40000);
+        $display("first windows of 4,096 samples done after %0d cycles", waited);
+
+        // Judge the windows and the status some way into the next window
+        cycles(3000);
+        for (int r = 0; r < 4; r++) begin
+            if (ck_complete[r] - completed[r] < 1 || ck_windows[r] - started[r] < 2)
+                fail($sformatf("ring %0d at S = 4,096 with V = %0d: %0d whole windows of %0d started", r, advance[r],
+                               ck_complete[r] - completed[r], ck_windows[r] - started[r]));
+            else
+                $display("ring %0d at S = 4,096 with V = %0d: %0d whole windows, %0d started", r, advance[r],
+                         ck_complete[r] - completed[r], ck_windows[r] - started[r]);
+            expect_status(r, 1, 0, 0);
+        end
     endtask
