@@ -288,8 +288,10 @@ module rimu_axc_tb;
     bit ck_slack [16] = '{default: 0};
     bit ck_maybe_new [16] = '{default: 0};
     int ck_mark_shift [16] = '{default: 0};
-    // A frame begun as a later mark came, its window 0 still to come
+    // Old start of the window after the last one read, and the mark whose frame begins there as a later mark comes
+    int ck_next_start [16] = '{default: 0};
     bit ck_frame_begun [16] = '{default: 0};
+    int ck_begun_anchor [16] = '{default: 0};
     // Window order in a timeline: the latest window start, the last sample sent, and P_normal - V - 32 of that window
     bit ck_has_last [16] = '{default: 0};
     int ck_last_first [16] = '{default: 0};
@@ -400,13 +402,12 @@ module rimu_axc_tb;
         return start;
     endfunction
 
-    task automatic begin_frame(input int r);
-        ck_anchor[r] = ck_pending_anchor[r];
+    task automatic begin_frame(input int r, input int anchor);
+        ck_anchor[r] = anchor;
         ck_symbol[r] = 0;
         ck_last_long[r] = 0;
         ck_symbol_start[r] = 0;
-        ck_pending[r] = 0;
-        $display("ring %0d new frame at sample %0d", r, ck_anchor[r]);
+        $display("ring %0d new frame at sample %0d", r, anchor);
     endtask
 
     task automatic commit_config(input int r);
@@ -435,6 +436,7 @@ module rimu_axc_tb;
         int symbol_length;
         int expected;
         bit skip;
+        bit begun;
         antenna = r / 4;
         carrier = r % 4;
         ck_beats[r]++;
@@ -486,6 +488,9 @@ module rimu_axc_tb;
                 ck_has_last[r] = 0;
                 $display("ring %0d anchored at sample %0d", r, value_at(ck_map[r], ck_anchor[r]));
             end else begin
+                begun = ck_frame_begun[r];
+                ck_frame_begun[r] = 0;
+                if (begun) begin_frame(r, ck_begun_anchor[r]);
                 start_old = expected_start(r, 0, frame_old);
                 use_new = 0;
                 new_frame = frame_old;
@@ -527,7 +532,7 @@ module rimu_axc_tb;
                 end
                 if (!skip) begin
                     if (use_new) commit_config(r);
-                    if (new_frame || ck_frame_begun[r]) begin
+                    if (new_frame || begun) begin
                         // A mark far from the old symbol grid puts window 0 over the end of the old frame's last window
                         if (ck_has_last[r] && !ck_last_bad[r] && first <= ck_last_end[r])
                             $display("ring %0d window 0 of the new frame at sample %0d overlaps the old frame's last window up to sample %0d, as the frame rule places it",
@@ -536,8 +541,10 @@ module rimu_axc_tb;
                         fail($sformatf("ring %0d window %0d at sample %0d overlaps the window before it in its frame: samples %0d to %0d sent twice", r,
                                        ck_windows[r], value_at(ck_map[r], first), value_at(ck_map[r], first), value_at(ck_map[r], ck_last_end[r])));
                     end
-                    if (new_frame) begin_frame(r);
-                    ck_frame_begun[r] = 0;
+                    if (new_frame) begin
+                        begin_frame(r, ck_pending_anchor[r]);
+                        ck_pending[r] = 0;
+                    end
                 end
             end
 
@@ -600,6 +607,8 @@ module rimu_axc_tb;
         if (ck_word[r] == ck_length[r]) begin
             ck_in_window[r] = 0;
             ck_complete[r]++;
+            ck_next_start[r] = ck_anchor[r] + ck_symbol_start[r] - cf_advance[r]
+                             + prefix_of(cf_normal[r], cf_long[r], cf_period[r], ck_symbol[r], ck_last_long[r]);
         end
     endtask
 
@@ -824,8 +833,6 @@ module rimu_axc_tb;
         int count;
         int low;
         int high;
-        int reached_start;
-        bit reached;
         if (paused) begin
             for (int a = 0; a < 4; a++) link_hold[a] = 1;
             for (int a = 0; a < 4; a++) wait (link_held[a]);
@@ -853,15 +860,14 @@ module rimu_axc_tb;
                                        r, ck_last_first[r], low, low + ck_last_margin[r]));
                         ck_last_bad[r] = 1;
                     end
-                    // Begin the frame of a mark that the ring has reached, so that this mark does not replace it.
-                    // The ring plans its next window once the window before has been read, and a paused strobe
-                    // leaves it the time to do so.
-                    if (ck_pending[r] && !ck_in_window[r] && !ck_maybe_new[r] && nf_state[r] == 0) begin
-                        reached_start = expected_start(r, 0, reached);
-                        if (reached) begin
-                            begin_frame(r);
-                            ck_frame_begun[r] = 1;
-                        end
+                    // A pending mark that the ring has reached keeps its frame, whose window 0 this mark can
+                    // replace. The ring plans its next window once the window before has been read, and a paused
+                    // strobe leaves it the time to do so.
+                    if (ck_pending[r] && !ck_in_window[r] && nf_state[r] == 0
+                        && ck_next_start[r] >= ck_pending_anchor[r] + cf_normal[r] - cf_advance[r] - 32) begin
+                        ck_frame_begun[r] = 1;
+                        ck_begun_anchor[r] = ck_pending_anchor[r];
+                        ck_next_start[r] = ck_pending_anchor[r] + cf_long[r] - cf_advance[r];
                     end
                     ck_pending[r] = 1;
                     ck_pending_anchor[r] = low;
