@@ -288,7 +288,11 @@ module rimu_axc_tb;
     bit ck_slack [16] = '{default: 0};
     bit ck_maybe_new [16] = '{default: 0};
     int ck_mark_shift [16] = '{default: 0};
-    // Window order in a timeline: the latest window start, the last sample sent, and P_long - V - S/2 of that window
+    // Old start of the window after the last one read, and the mark whose frame begins there as a later mark comes
+    int ck_next_start [16] = '{default: 0};
+    bit ck_frame_begun [16] = '{default: 0};
+    int ck_begun_anchor [16] = '{default: 0};
+    // Window order in a timeline: the latest window start, the last sample sent, and P_normal - V - 32 of that window
     bit ck_has_last [16] = '{default: 0};
     int ck_last_first [16] = '{default: 0};
     int ck_last_end [16] = '{default: 0};
@@ -390,13 +394,21 @@ module rimu_axc_tb;
         advance = config_value(r, use_new, 4);
         start = ck_anchor[r] + ck_symbol_start[r] + prefix_of(normal, long_prefix, period, ck_symbol[r], ck_last_long[r]) - advance;
         new_frame = 0;
-        // The first window whose old start is at or beyond A' + P_long - V - S/2 is window 0 of the new frame
-        if (ck_pending[r] && start >= ck_pending_anchor[r] + long_prefix - advance - (1 << config_value(r, use_new, 0)) / 2) begin
+        // The first window whose old start is at or beyond A' + P_normal - V - 32 is window 0 of the new frame
+        if (ck_pending[r] && start >= ck_pending_anchor[r] + normal - advance - 32) begin
             new_frame = 1;
             start = ck_pending_anchor[r] + long_prefix - advance;
         end
         return start;
     endfunction
+
+    task automatic begin_frame(input int r, input int anchor);
+        ck_anchor[r] = anchor;
+        ck_symbol[r] = 0;
+        ck_last_long[r] = 0;
+        ck_symbol_start[r] = 0;
+        $display("ring %0d new frame at sample %0d", r, anchor);
+    endtask
 
     task automatic commit_config(input int r);
         cf_log2[r] = nf_log2[r];
@@ -424,6 +436,7 @@ module rimu_axc_tb;
         int symbol_length;
         int expected;
         bit skip;
+        bit begun;
         antenna = r / 4;
         carrier = r % 4;
         ck_beats[r]++;
@@ -475,6 +488,9 @@ module rimu_axc_tb;
                 ck_has_last[r] = 0;
                 $display("ring %0d anchored at sample %0d", r, value_at(ck_map[r], ck_anchor[r]));
             end else begin
+                begun = ck_frame_begun[r];
+                ck_frame_begun[r] = 0;
+                if (begun) begin_frame(r, ck_begun_anchor[r]);
                 start_old = expected_start(r, 0, frame_old);
                 use_new = 0;
                 new_frame = frame_old;
@@ -516,20 +532,18 @@ module rimu_axc_tb;
                 end
                 if (!skip) begin
                     if (use_new) commit_config(r);
-                    if (new_frame) begin
+                    if (new_frame || begun) begin
                         // A mark far from the old symbol grid puts window 0 over the end of the old frame's last window
                         if (ck_has_last[r] && !ck_last_bad[r] && first <= ck_last_end[r])
                             $display("ring %0d window 0 of the new frame at sample %0d overlaps the old frame's last window up to sample %0d, as the frame rule places it",
                                      r, value_at(ck_map[r], first), value_at(ck_map[r], ck_last_end[r]));
-                        ck_anchor[r] = ck_pending_anchor[r];
-                        ck_symbol[r] = 0;
-                        ck_last_long[r] = 0;
-                        ck_symbol_start[r] = 0;
-                        ck_pending[r] = 0;
-                        $display("ring %0d new frame at sample %0d", r, ck_anchor[r]);
                     end else if (ck_has_last[r] && first <= ck_last_end[r]) begin
                         fail($sformatf("ring %0d window %0d at sample %0d overlaps the window before it in its frame: samples %0d to %0d sent twice", r,
                                        ck_windows[r], value_at(ck_map[r], first), value_at(ck_map[r], first), value_at(ck_map[r], ck_last_end[r])));
+                    end
+                    if (new_frame) begin
+                        begin_frame(r, ck_pending_anchor[r]);
+                        ck_pending[r] = 0;
                     end
                 end
             end
@@ -554,7 +568,7 @@ module rimu_axc_tb;
             end
             if (!ck_has_last[r] || first > ck_last_first[r]) begin
                 ck_last_first[r] = first;
-                ck_last_margin[r] = cf_long[r] - cf_advance[r] - symbol_length / 2;
+                ck_last_margin[r] = cf_normal[r] - cf_advance[r] - 32;
             end
             if (!ck_has_last[r] || first + symbol_length - 1 > ck_last_end[r]) ck_last_end[r] = first + symbol_length - 1;
             ck_has_last[r] = 1;
@@ -569,7 +583,7 @@ module rimu_axc_tb;
             ck_length[r] = (1 << cf_log2[r]) / 4;
             ck_complete[r]--;
             ck_last_end[r] = ck_next[r] - 4 * ck_word[r] + (1 << cf_log2[r]) - 1;
-            ck_last_margin[r] = cf_long[r] - cf_advance[r] - (1 << cf_log2[r]) / 2;
+            ck_last_margin[r] = cf_normal[r] - cf_advance[r] - 32;
         end else if (!ck_in_window[r] && values[0] == value_at(ck_map[r], ck_next[r])) begin
             fail($sformatf("ring %0d window %0d goes on past its %0d words (sample %0d)", r, ck_windows[r] - 1, ck_length[r], values[0]));
             ck_in_window[r] = 1;
@@ -593,6 +607,8 @@ module rimu_axc_tb;
         if (ck_word[r] == ck_length[r]) begin
             ck_in_window[r] = 0;
             ck_complete[r]++;
+            ck_next_start[r] = ck_anchor[r] + ck_symbol_start[r] - cf_advance[r]
+                             + prefix_of(cf_normal[r], cf_long[r], cf_period[r], ck_symbol[r], ck_last_long[r]);
         end
     endtask
 
@@ -840,14 +856,24 @@ module rimu_axc_tb;
                     if (low != high) fail("bench: mid-traffic strobe on an anchored ring");
                     // A window sent before its mark was seen must start before the mark's threshold
                     if (ck_has_last[r] && ck_last_first[r] >= low + ck_last_margin[r]) begin
-                        fail($sformatf("ring %0d sent its window at sample %0d before the mark at sample %0d, which makes it window 0 of a new frame at %0d",
-                                       r, ck_last_first[r], low, low + ck_last_margin[r] + (1 << cf_log2[r]) / 2));
+                        fail($sformatf("ring %0d sent its window at sample %0d before the mark at sample %0d, whose threshold at %0d makes it window 0 of a new frame",
+                                       r, ck_last_first[r], low, low + ck_last_margin[r]));
                         ck_last_bad[r] = 1;
+                    end
+                    // A pending mark that the ring has reached keeps its frame, whose window 0 this mark can
+                    // replace. The ring plans its next window once the window before has been read, and a paused
+                    // strobe leaves it the time to do so.
+                    if (ck_pending[r] && !ck_in_window[r] && nf_state[r] == 0
+                        && ck_next_start[r] >= ck_pending_anchor[r] + cf_normal[r] - cf_advance[r] - 32) begin
+                        ck_frame_begun[r] = 1;
+                        ck_begun_anchor[r] = ck_pending_anchor[r];
+                        ck_next_start[r] = ck_pending_anchor[r] + cf_long[r] - cf_advance[r];
                     end
                     ck_pending[r] = 1;
                     ck_pending_anchor[r] = low;
                 end else begin
                     ck_mode[r] = 1;
+                    ck_frame_begun[r] = 0;
                     ck_low[r] = low;
                     ck_high[r] = high;
                     ck_stop_at[r] = 0.0;

@@ -183,6 +183,7 @@
         cycles(400);
         for (int a = 0; a < 4; a++) expect_windows(4 * a, 10, "all unaligned");
         phase_late_marks(0);
+        phase_replanned_window(0);
     endtask
 
     // Four carriers at 4/3 in phase: partition words every second cycle
@@ -212,6 +213,7 @@
         end
         rd_expect(ant_reg(0, DROP_COUNT), 32'd0, "DROP_COUNT");
         rd_expect(ant_reg(0, ANT_STATUS), 32'd0, "ANT_STATUS with the link idle");
+        phase_four_rings();
     endtask
 
     // Each receive reset alone in mid-traffic
@@ -960,13 +962,16 @@
         expect_status(0, 1, 0, 0);
         expect_status(1, 1, 0, 0);
         expect_frames();
+        phase_moved_window(0);
     endtask
 
     // Window planning phases: frame marks and period changes at chosen samples, each with the list of window
     // starts that the rules under Windows give. Starts are listed from the first anchor A of the phase.
 
-    // Stop every ring but one, configure that one from scratch and enable it, unanchored, with only its link running
-    task automatic phase_begin(input int r, input int log2, input int period, input int normal, input int long_prefix, input int advance);
+    // Stop every ring but one, configure that one from scratch at its reset base and enable it, unanchored, with
+    // only its carrier running on its link
+    task automatic phase_begin(input int r, input int log2, input int period, input int normal, input int long_prefix, input int advance,
+                               input int rows = 64);
         for (int q = 0; q < 16; q++) begin
             if (ring_on[q]) begin
                 ring_stops(q, 250.0);
@@ -976,6 +981,7 @@
         end
         cycles(300);
         for (int q = 0; q < 16; q++) ring_stopped(q);
+        wr(ring_reg(r, RING_MEM), (rows << 8) | (64 * (r % 4)));
         wr(ring_reg(r, RING_SYMBOL), (period << 8) | log2);
         wr(ring_reg(r, RING_PREFIX), (long_prefix << 16) | normal);
         wr(ring_reg(r, RING_ADVANCE), advance);
@@ -988,7 +994,7 @@
         ck_vector[r] = -1;
         ck_mark_shift[r] = 0;
         ck_pending[r] = 0;
-        for (int a = 0; a < 4; a++) if (a != r / 4) link_mask[a] = 0;
+        for (int a = 0; a < 4; a++) link_mask[a] = (a == r / 4) ? 1 << (r % 4) : 0;
         ready_mode = 1;
         ring_enable(r);
         link_hold[r / 4] = 0;
@@ -1079,8 +1085,9 @@
 
     // Marks near an old symbol start (S = 128, P 9 and 10, period 7, V = 7: frames of seven symbols, 960 samples).
     // On A + 960, a frame of one long-prefix period: no window moves, window 0 at 963. Three samples late, on
-    // A + 1923: the old symbol 7 window at 1923 is at or beyond 1923 + 10 - 7 - 64, so window 0 replaces it
-    // at 1926. One sample early, on A + 2882: the window at 2886 moves to 2885.
+    // A + 1923: the old symbol 7 window at 1923 is at or beyond 1923 + 9 - 7 - 32, so window 0 replaces it
+    // at 1926. One sample early, on A + 2882: the window at 2886 is the first at or beyond 2882 + 9 - 7 - 32 = 2852,
+    // so it moves to 2885.
     task automatic phase_mark_offsets(input int r);
         int base;
         $display("phase: frame marks near an old symbol start, ring %0d", r);
@@ -1113,4 +1120,93 @@
         change_ring(r, 8, 1, 60, 103, 16);
         if (nf_must_at[r] != ck_windows[r]) fail("bench: the period change did not land early in window 3");
         expect_starts(r, base, '{87, 403, 719, 1078, 1437}, "with period 3 made 1 in window 3");
+    endtask
+
+    // A pending mark that moves a window earlier (S = 1,024, P 9 and 10, period 7, V = 6, a ring of 24 rows). The
+    // first frame's windows start at 4, 1037, 2070, 3103, 4136, 5169 and 6202 (to 7225), and symbol 7, long, would
+    // have its window at 7236. A mark on A + 6886 comes after the wait of the window at 6202 (6202 + 32 - 9 + 6 =
+    // 6231), so it waits until the next plan: 7236 is at or beyond 6886 + 9 - 6 - 32 = 6857, and window 0 starts at
+    // 6886 + 10 - 6 = 6890, then 6890 + 1024 + 9 = 7923. Window 0 waits for sample 6890 + 32 - 9 + 6 = 6919, written
+    // before the window at 6202 ends at 7225, so the ring holds samples 6890 to 7225 for it, 85 of its 96 words, and
+    // has no overrun.
+    task automatic phase_moved_window(input int r);
+        int base;
+        $display("phase: a pending mark that moves a window earlier, ring %0d of 24 rows", r);
+        phase_begin(r, 10, 7, 9, 10, 6, 24);
+        phase_anchor(r, base);
+        strobe_at(r, base + 6886);
+        expect_starts(r, base, '{4, 1037, 2070, 3103, 4136, 5169, 6202, 6890, 7923}, "with a mark that moves a window earlier");
+        expect_status(r, 1, 0, 0);
+    endtask
+
+    // A window planned again takes a later mark (S = 128, P 9 and 10, period 7, V = 7). The windows start at 3, 140,
+    // 277, 414, 551, 688 and 825, and symbol 7, long, at 963 waits for sample 963 + 32 - 9 + 7 = 993. A mark on
+    // A + 993 plans it again as window 0 at 993 + 10 - 7 = 996, which waits for 996 + 30 = 1026, so a mark on A + 1026
+    // plans it once more, at 1029, then 1029 + 128 + 9 = 1166. Neither 963 nor 996 is sent.
+    task automatic phase_replanned_window(input int r);
+        int base;
+        $display("phase: a window planned again takes a later mark, ring %0d", r);
+        phase_begin(r, 7, 7, 9, 10, 7);
+        phase_anchor(r, base);
+        strobe_at(r, base + 993);
+        strobe_at(r, base + 1026);
+        expect_starts(r, base, '{3, 140, 277, 414, 551, 688, 825, 1029, 1166}, "with a second mark on a window planned again");
+        expect_status(r, 1, 0, 0);
+    endtask
+
+    // Four carrier rings of antenna 0 at S = 4,096 (k = 12, P 288 and 352, period 14), each at its reset place of
+    // 64 rows (256 words), with advances 0, 96, 192 and 288 and the carriers at 4/3, one sample every 8 cycles each.
+    // Window 0 of ring c covers A + 352 - V to A + 4447 - V, 1,024 words, and its first read waits for sample
+    // A + 352 - V + 32 - 288 + V = A + 96, at most 32 samples past its start, so every ring sends the window whole
+    // with no overrun. The next window starts at A + 352 + 4096 + 288 - V = A + 4736 - V and is judged for 3,000
+    // cycles after the last ring has finished window 0.
+    task automatic phase_four_rings();
+        int advance [4];
+        int completed [4];
+        int started [4];
+        int waited;
+        bit whole;
+        advance = '{0, 96, 192, 288};
+        $display("phase: four rings of 64 rows at S = 4,096 on antenna 0");
+
+        // Stop the rings and set them up for long symbols
+        for (int r = 0; r < 4; r++) begin
+            ring_stops(r, 250.0);
+            wr(ring_reg(r, RING_CTRL), 32'd0);
+            ring_on[r] = 0;
+        end
+        cycles(300);
+        for (int r = 0; r < 4; r++) begin
+            ring_stopped(r);
+            rd_expect(ring_reg(r, RING_MEM), (32'd64 << 8) | (32'd64 * r), $sformatf("RING_MEM[%0d]", r), 32'h0001_FFFF);
+            ring_setup(r, 12, 14, 288, 352, advance[r]);
+            completed[r] = ck_complete[r];
+            started[r] = ck_windows[r];
+            ring_enable(r);
+        end
+
+        // Anchor all four on one strobe and wait for their first windows
+        link_hold[0] = 0;
+        cycles(100);
+        strobe(0);
+        waited = 0;
+        do begin
+            cycles(100);
+            waited += 100;
+            whole = 1;
+            for (int r = 0; r < 4; r++) if (ck_complete[r] == completed[r]) whole = 0;
+        end while (!whole && waited < 40000);
+        $display("first windows of 4,096 samples done after %0d cycles", waited);
+
+        // Judge the windows and the status some way into the next window
+        cycles(3000);
+        for (int r = 0; r < 4; r++) begin
+            if (ck_complete[r] - completed[r] < 1 || ck_windows[r] - started[r] < 2)
+                fail($sformatf("ring %0d at S = 4,096 with V = %0d: %0d whole windows of %0d started", r, advance[r],
+                               ck_complete[r] - completed[r], ck_windows[r] - started[r]));
+            else
+                $display("ring %0d at S = 4,096 with V = %0d: %0d whole windows, %0d started", r, advance[r],
+                         ck_complete[r] - completed[r], ck_windows[r] - started[r]);
+            expect_status(r, 1, 0, 0);
+        end
     endtask
