@@ -504,3 +504,18 @@ the clock tree. Area is standard-cell area without taps.
      - 0
      - 0 markers (round 1)
      - 27,581 (synthesis)
+   * - `Frame reach of 32 samples; top of that RTL <top_frame_reach.rst>`_
+     - f34f6b9
+     - RTL mend of the frame rule's wait with a failing-then-passing bench
+       phase for each of its three faults, function checks pass (bench 20
+       of 20, coverage, mutants 26 of 30 and 14 of 20), workload 983 words
+       per 1,000 cycles; top of the new RTL to its global route (-65.1 ps
+       at SS on one endpoint, -70.6 ps at FF, no overflow), probe route
+       and first repair round's estimate (+15.3 ps, +5.0 ps); that
+       round's route had not ended; not signed off
+     - -65.1
+     - -65.1
+     - -70.6
+     - 0
+     - 17,848 markers (probe)
+     - 27,622 (synthesis)

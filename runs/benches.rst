@@ -21,9 +21,10 @@ CI.
      - 100%, 100% (440 lines, 176 branches)
    * - top
      - 12 of 12 pass
-     - ``bench_words_per_kcycle`` = 1000
-     - 28 of 30, 14 of 20 (with the answer register select; 15 of 20 at
-       commit ec52ed4)
+     - ``bench_words_per_kcycle`` = 983 at commit f34f6b9 (1000 before
+       the workload started windows inside a word)
+     - 26 of 30, 14 of 20 at commit f34f6b9 (28 of 30 with the answer
+       register select; 15 of 20 at commit ec52ed4)
      - 99.0%, 98.9% (commit ec52ed4 and later)
 
 Faults that the benches found in the RTL and that were fixed: a zero sample

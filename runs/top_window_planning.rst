@@ -2,7 +2,9 @@ Window planning and register port mends, and the top of that RTL
 ================================================================
 
 Four faults of the top's RTL were found in simulation and by reading the
-RTL against the interface. The partition was not touched.
+RTL against the interface. The partition was not touched. The frame rule
+and first-read wait of this record were replaced at commit dff419b (record
+of the frame reach of 32 samples).
 
 Faults and mends
 ----------------

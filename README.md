@@ -20,10 +20,11 @@ sign-off run at the 58% outline gives SIGNOFF PASS with 27 checks passed
 (partition at 58% record, commit d417733), and so does each rebuild of it
 from an empty build folder since, the latest in the top run of the window
 planning mends (record of that run). The top's RTL changed at commit
-760633d and the commits around it (window planning and the register port,
-see Status), and no top of the present RTL has been finished or signed
-off yet: its layout has reached the route of its first post-route repair
-round. The last top judged by its whole sign-off run is that of flow commit
+760633d and the commits around it (window planning and the register port)
+and at commit dff419b (the frame rule's reach, see Status), and no top of
+the present RTL has been finished or signed off yet: its layout has
+reached the route of its first post-route repair round (record of the
+frame reach). The last top judged by its whole sign-off run is that of flow commit
 21599ac, on the RTL before these changes: SIGNOFF FAIL with 26 checks
 passed, setup met at every corner (+5.9 ps at SS), hold -3.7 ps at FF on
 1 endpoint, clock slew at TT on 6 pins, clk_core port skew at FF (52.1 ps
@@ -50,8 +51,8 @@ c1da5c4 with the merge fence that the flow now takes).
 | Setup, sign-off, every mode and corner | no negative slack | +126.9 ps at SS (sign-off) | run fbef1f6 -42.8 ps at SS on 33 endpoints (sign-off, miss), -55.6 ps at SS flat (miss); earlier top -100.1 ps at SS (sign-off, miss) |
 | Hold, sign-off, every mode and corner | no negative slack | +2.0 ps at FF (sign-off) | run fbef1f6 -29.3 ps at FF on 80 endpoints, -16.9 ps at TT (sign-off, miss), -66.7 ps at FF flat (miss); earlier top -74.9 ps at FF (sign-off, miss) |
 | Partition throughput | at least 500 samples per 1,000 cycles | 500 (sign-off bench) | |
-| Output throughput | at least 1,000 words per 1,000 cycles | | 981 (top bench `test=workload` at commit 6919fcd, 38 of 50 windows starting inside a word; miss, see Status) |
-| Cells after synthesis | planned 29,000 and 34,000 (specification, Size) | 27,900 | 35,562 (top synthesis of commit 760633d, 4.6% over the plan by the rings' first-read wait; 33,860 before it, top units record) |
+| Output throughput | at least 1,000 words per 1,000 cycles | | 983 (top bench `test=workload` at commit f34f6b9, 36 of 48 windows starting inside a word; miss, see Status) |
+| Cells after synthesis | planned 29,000 and 34,000 (specification, Size) | 27,900 | 36,382 with the 20 macros, 27,622.0 um2 (top synthesis of commit dff419b, 7.0% over the plan; 35,562 at commit 760633d and 33,860 before the window planning mends, record of the frame reach and top units record) |
 | Utilization | 58% and 52% (+- 3) | 58.2% routed | run fbef1f6 50.8% routed; earlier top 49.7% routed |
 | Plain channels | at most 12 um | none | run fbef1f6 widest 1.86 um routed |
 | Outline | die 8,150 to 9,050 um2 and 124,000 to 135,000 um2 | 130.032 x 66.150 um, 8,601.6 um2 | 913.140 x 145.800 um, 133,136 um2 (fixed in the flow, trials 1 to 5); earlier top 888.9 x 145.8 um |
@@ -78,15 +79,18 @@ Closed, each by the runs named in the records:
   coverage at both levels (in CI), and the constraints of both modes.
 - The top's window planning and register port, mended at commit 760633d
   and the commits around it (record of the window planning and register
-  port mends): a frame mark now reaches the window that the frame rule
-  gives it, a mark a few samples off the old symbol grid no longer makes
-  the ring send a symbol twice (the rule now switches at the first window
-  whose old start is at or beyond A' + P_long - V - S/2, and a window's
-  first read waits for the word that holds its last such mark), a new
-  long-prefix period acts at the next symbol, and a register read that a
-  short core reset meets takes a response that the core holds stable. The
-  top bench has a phase for each that fails on the RTL before the mend,
-  and every run passes after it.
+  port mends), with the frame rule's reach mended at commit dff419b
+  (record of the frame reach): a frame mark reaches the window that the
+  frame rule gives it, a mark a few samples off the old symbol grid does
+  not make the ring send a symbol twice (the rule switches at the first
+  window whose old start is at or beyond A' + P_normal - V - 32, and a
+  window's first read waits for the word that holds its last such mark, at
+  most 32 samples past its start, so four rings of 64 rows keep windows of
+  4,096 samples), a window that a mark moves or plans again waits from its
+  own start, a new long-prefix period acts at the next symbol, and a
+  register read that a short core reset meets takes a response that the
+  core holds stable. The top bench has a phase for each that fails on the
+  RTL before the mend, and every run passes after it.
 - The flow from synthesis to GDS with the post-route repair as a default
   stage (`make repair`), and the partition's views written one corner a
   session on the read-back extraction; at the top, a probe route, the
@@ -112,28 +116,33 @@ Closed, each by the runs named in the records:
 
 Open at the top:
 
-- No finished top of the present RTL. Its layout at 13 threads (record of
-  the window planning and register port mends) reached its global route
-  with setup met at SS (+0.3 ps), hold at FF at -43.1 ps ahead of the
-  post-route repair, and no overflow. Its first repair round met +15.7 ps
-  and +5.0 ps on its estimate, and that round's route of the whole top
-  converged to 0 markers in seven passes, at -38.2 ps of setup at SS and
-  -13.8 ps of hold at FF on its extraction. The second round (+15.7 ps and
-  +5.0 ps on its estimate) stopped in its router on a pin without an
-  access point (DRT-1231) on a net that it had not changed, and its
-  second attempt, with that net routed again, had not ended. The swap,
-  finish, sign-off, flat timing and own checks have not run on it. On
-  this machine the first round's route took 2 h 32 min at 13 threads, and
-  the second round's router, which routes 883 touched nets, still passes
-  over the whole top at about 41 minutes a pass. A trial of the swap stage
-  on the first round's route, in a folder of its own, met setup (+6.5 ps at
-  SS) and left hold at -1.4 ps at FF and 99 slew pins over 250 ps (worst
-  677.9 ps), with 107 cells swapped and no wire moved; it was not finished
-  or signed off.
+- No finished top of the present RTL (commit dff419b). Its layout at 12
+  threads (record of the frame reach) reached its global route with no
+  overflow, setup at -65.1 ps at SS on one endpoint (`scan_in[2]` into
+  `u_ant2`, behind a net with 1,017.6 ps of slew on the estimate) and
+  hold at -70.6 ps at FF ahead of the post-route repair. Its probe route
+  gave -30.2 ps and -91.7 ps on its extraction, and its first repair
+  round met +15.3 ps and +5.0 ps on its estimate with 945 slew and 890
+  hold buffers; that round's route of the whole top was in its third
+  router pass at this writing (18,684 and 2,187 markers after the first
+  two). The second round, the swap, finish, sign-off, flat timing of both
+  modes, scan shift and own target checks have not run on it. The layout
+  needs no ECO script or metal patch, and the tree holds none.
+- The top of commit 760633d, the RTL before the reach mend, reached the
+  route of its second repair round (record of the window planning and
+  register port mends): its first round's route converged to 0 markers
+  in seven passes (2 h 32 min at 13 threads) at -38.2 ps of setup at SS
+  and -13.8 ps of hold at FF on its extraction, and the second round
+  stopped in its router on a pin without an access point (DRT-1231) on a
+  net that it had not changed; its router passed over the whole top at
+  about 41 minutes a pass for 883 touched nets. A trial of the swap stage
+  on the first round's route met setup (+6.5 ps at SS) and left hold at
+  -1.4 ps at FF and 99 slew pins over 250 ps (worst 677.9 ps), with 107
+  cells swapped and no wire moved; it was not finished or signed off.
 - Output throughput: the top bench's workload now starts windows inside a
-  word on every ring (prefixes 9 and 73, advance 0 to 3), and gives 981
-  words per 1,000 cycles with 38 of 50 windows starting inside a word in
-  the 2,000 cycles measured, against the goal of 1,000 (pending row). Each
+  word on every ring (prefixes 9 and 73, advance 0 to 3), and gives 983
+  words per 1,000 cycles with 36 of 48 windows starting inside a word in
+  the 2,000 cycles measured (commit f34f6b9; 981 at commit 6919fcd), against the goal of 1,000 (pending row). Each
   such window costs one fill read, which makes no output word, as the
   interface's Output stream section states. Words and fill reads together
   fill every cycle.
