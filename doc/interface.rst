@@ -467,9 +467,10 @@ A mark on an anchored ring begins a new frame with anchor ``A'`` once the
 ring reaches it: the first window whose start under the old frame would be
 at or beyond ``A' + P_normal - V - 32`` is instead window 0 of the new
 frame. A mark after the last sample of a window and up to 32 samples after
-the next old symbol start therefore makes that symbol's window window 0,
-which starts after the window before it while ``P_long`` is at least ``V``,
-so that no sample goes out twice. When frames are a whole number of
+the next old symbol start (``32 + P_long - P_normal`` for a symbol with the
+long prefix) therefore makes that symbol's window window 0, which starts
+after the window before it while ``P_long`` is at least ``V``, so that no
+sample goes out twice. When frames are a whole number of
 long-prefix periods long and ``P_long`` is at least ``P_normal - 32``, no
 window moves. A later mark replaces one that the ring has not reached yet.
 A mark inside a window, after the wait below, applies to the next window;

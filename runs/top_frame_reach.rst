@@ -107,7 +107,8 @@ fault put back:
    * - Four rings of 64 rows at ``S = 4,096`` (``fourthirds``)
      - antenna 0 with four carriers at 4/3, rings 0 to 3 at their reset
        places, prefixes 288 and 352, period 14, advances 0, 96, 192 and
-       288, one strobe; each ring's first window whole, no overrun
+       288, one strobe; each ring's first window whole (after 35,700
+       cycles) and 3,000 cycles into its second, no overrun
      - ``ring 0 at S = 4,096 with V = 0: 0 whole windows of 0 started``,
        ``RING_STATUS anchored 0 losses 0 overruns 1``
      - (the reach itself; no separate copy)
@@ -144,9 +145,18 @@ was not compared there; CI compares it)::
     figures: bench_words_per_kcycle=983 bench_cycles=16202
 
 The times are wall-clock beside the top's route on a loaded machine; the
-twelve runs take 30.3 s of processor time together (1.4 to 6.8 s each,
-``fourthirds`` 5.8 s). The mutant survivors are the ten of the earlier
-mends' record, at 26 of 30 and 14 of 20.
+twelve runs take 30.4 s together (0.7 to 6.9 s each, ``fourthirds`` 6.1 s,
+against 23.0 s before the three phases). The mutant survivors are the ten
+of the earlier mends' record, at 26 of 30 and 14 of 20.
+
+The bench's build grew with the checker: Verilator expands the strobe
+task at every call, and the bench's largest generated file went from 7.0
+to 8.3 MB (16.2 MB with the reached-mark decision inside the strobe task,
+before it moved to where a window ends). Its compile is most of the
+function checks' time, and on the loaded machine the bench check took
+4,706 s against 1,148 s before. The reached-mark decision works at a
+paused strobe only, which every phase uses, and falls back to replacing
+the mark while a configuration change is pending.
 
 Top layout of the present RTL
 -----------------------------
