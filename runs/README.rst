@@ -510,12 +510,14 @@ the clock tree. Area is standard-cell area without taps.
        phase for each of its three faults, function checks pass (bench 20
        of 20, coverage, mutants 26 of 30 and 14 of 20), workload 983 words
        per 1,000 cycles; top of the new RTL to its global route (-65.1 ps
-       at SS on one endpoint, -70.6 ps at FF, no overflow), probe route
-       and first repair round's estimate (+15.3 ps, +5.0 ps); that
-       round's route had not ended; not signed off
-     - -65.1
-     - -65.1
-     - -70.6
+       at SS on one endpoint, -70.6 ps at FF, no overflow), probe route,
+       first repair round (+15.3 ps, +5.0 ps on its estimate) and that
+       round's route (0 markers after six passes; -27.9 ps at SS, -20.9
+       ps at FF on its extraction); the second round had not ended; not
+       signed off
+     - -27.9
+     - -96.4
+     - -20.9
      - 0
-     - 17,848 markers (probe)
+     - 0 markers (round 1)
      - 27,622 (synthesis)

@@ -158,6 +158,22 @@ function checks' time, and on the loaded machine the bench check took
 paused strobe only, which every phase uses, and falls back to replacing
 the mark while a configuration change is pending.
 
+Weaknesses
+----------
+
+- A mark inside a window, past its wait, sends the ring back to window
+  0's start inside the window just sent; at ``S = 4,096`` no ring of 256
+  rows or fewer holds the up to ``S - 34 + P_normal - P_long`` samples
+  that this can take, so such a mark overruns the ring until the next
+  strobe. Marks at symbol starts, as frame strobes on whole frames give,
+  do not.
+- The four-ring phase judges the first window whole and 3,000 cycles of
+  the second, not a second whole window, to keep its run near 6 s; it
+  catches the reach and neither hold fault, which the other two phases
+  catch.
+- The bench's compile grew by about a fifth in its largest file and is
+  most of the function checks' time (Tests above).
+
 Top layout of the present RTL
 -----------------------------
 
@@ -200,6 +216,12 @@ that call.
      - 945 slew buffers in 958 nets, 211 cells resized, 50 setup
        endpoints, 890 hold buffers; 2,078 cells added, resized or moved,
        49,573 wires taken off
+   * - First round's route (14:57), extraction
+     - -27.9 ps (TNS -96.4 ps)
+     - -20.9 ps
+     - the whole top routed again from the guides: 18,684, 2,187, 1,217,
+       30, 1 and 0 markers in six passes, 2 h 21 min, beside the function
+       checks and a CI dry run; 760633d's gave -38.2 ps and -13.8 ps
 
 The global route's one setup miss is ``scan_in[2]`` into ``u_ant2``'s
 ``scan_in[0]``, timed in the functional mode with 10% of the period
@@ -216,3 +238,24 @@ the first repair round's slew repair works on such nets.
    LEVEL=rimu_axc THREADS=2 PICTURE_STAGE=5_2_global_route picture``):
    partitions (green) flush south, banks (grey) beside them, scheduler,
    output stage and register file north of the centre
+
+.. figure:: images/rimu_axc_dff419b_round1_route.png
+
+   The top of commit dff419b after its first repair round's route
+   (``make LEVEL=rimu_axc THREADS=2 PICTURE_STAGE=5_4_round1 picture``)
+
+The second repair round started from the first round's database at
+14:57, with the clock drivers of nets over 60 ps at SS upsized first
+(``clknet_3_5_0_clk_core`` at 411.9 ps, ``clk_core_split_net30`` at 332.1
+ps). It had not ended when this record was written and stops with the
+session; the next call of ``make LEVEL=rimu_axc THREADS=12 gds`` starts it
+again from the same first round.
+
+Not done in this run
+--------------------
+
+The second repair round, the swap stage, the finish, the stream, the
+top's whole sign-off run, the flat timing of both modes, the scan shift
+simulation and the own target scripts have not run on the top of this
+RTL. The top's latest whole sign-off figures remain those of flow commit
+21599ac, on the RTL before the window planning mends.

@@ -23,8 +23,8 @@ planning mends (record of that run). The top's RTL changed at commit
 760633d and the commits around it (window planning and the register port)
 and at commit dff419b (the frame rule's reach, see Status), and no top of
 the present RTL has been finished or signed off yet: its layout has
-reached the route of its first post-route repair round (record of the
-frame reach). The last top judged by its whole sign-off run is that of flow commit
+reached its second post-route repair round (record of the frame
+reach). The last top judged by its whole sign-off run is that of flow commit
 21599ac, on the RTL before these changes: SIGNOFF FAIL with 26 checks
 passed, setup met at every corner (+5.9 ps at SS), hold -3.7 ps at FF on
 1 endpoint, clock slew at TT on 6 pins, clk_core port skew at FF (52.1 ps
@@ -123,10 +123,12 @@ Open at the top:
   hold at -70.6 ps at FF ahead of the post-route repair. Its probe route
   gave -30.2 ps and -91.7 ps on its extraction, and its first repair
   round met +15.3 ps and +5.0 ps on its estimate with 945 slew and 890
-  hold buffers; that round's route of the whole top was in its third
-  router pass at this writing (18,684 and 2,187 markers after the first
-  two). The second round, the swap, finish, sign-off, flat timing of both
-  modes, scan shift and own target checks have not run on it. The layout
+  hold buffers. That round's route of the whole top converged to 0
+  markers in six passes (2 h 21 min) at -27.9 ps of setup at SS and
+  -20.9 ps of hold at FF on its extraction. The second round had started
+  and not ended at this writing; it, the swap, finish, sign-off, flat
+  timing of both modes, scan shift and own target checks have not run on
+  it. The layout
   needs no ECO script or metal patch, and the tree holds none.
 - The top of commit 760633d, the RTL before the reach mend, reached the
   route of its second repair round (record of the window planning and
