@@ -23,8 +23,8 @@ planning mends (record of that run). The top's RTL changed at commit
 760633d and the commits around it (window planning and the register port)
 and at commit dff419b (the frame rule's reach, see Status), and no top of
 the present RTL has been finished or signed off yet: its layout has
-reached its second post-route repair round (record of the frame
-reach). The last top judged by its whole sign-off run is that of flow commit
+reached its second post-route repair round (record of the frame reach).
+The last top judged by its whole sign-off run is that of flow commit
 21599ac, on the RTL before these changes: SIGNOFF FAIL with 26 checks
 passed, setup met at every corner (+5.9 ps at SS), hold -3.7 ps at FF on
 1 endpoint, clock slew at TT on 6 pins, clk_core port skew at FF (52.1 ps
@@ -128,8 +128,8 @@ Open at the top:
   -20.9 ps of hold at FF on its extraction. The second round had started
   and not ended at this writing; it, the swap, finish, sign-off, flat
   timing of both modes, scan shift and own target checks have not run on
-  it. The layout
-  needs no ECO script or metal patch, and the tree holds none.
+  it. The layout needs no ECO script or metal patch, and the tree holds
+  none.
 - The top of commit 760633d, the RTL before the reach mend, reached the
   route of its second repair round (record of the window planning and
   register port mends): its first round's route converged to 0 markers
@@ -144,9 +144,10 @@ Open at the top:
 - Output throughput: the top bench's workload now starts windows inside a
   word on every ring (prefixes 9 and 73, advance 0 to 3), and gives 983
   words per 1,000 cycles with 36 of 48 windows starting inside a word in
-  the 2,000 cycles measured (commit f34f6b9; 981 at commit 6919fcd), against the goal of 1,000 (pending row). Each
-  such window costs one fill read, which makes no output word, as the
-  interface's Output stream section states. Words and fill reads together
+  the 2,000 cycles measured (commit f34f6b9; 981 at commit 6919fcd),
+  against the goal of 1,000 (pending row). Each such window costs one
+  fill read, which makes no output word, as the interface's Output stream
+  section states. Words and fill reads together
   fill every cycle.
 - A window's first word waits for the planner, which starts one ring's
   window about every six cycles. In the workload, sixteen rings that end
