@@ -247,8 +247,11 @@ the first repair round's slew repair works on such nets.
 The second repair round started from the first round's database at
 14:57, with the clock drivers of nets over 60 ps at SS upsized first
 (``clknet_3_5_0_clk_core`` at 411.9 ps, ``clk_core_split_net30`` at 332.1
-ps). It had not ended when this record was written and stops with the
-session; the next call of ``make LEVEL=rimu_axc THREADS=12 gds`` starts it
+ps). Its estimate met +15.5 ps at SS and +5.0 ps at FF with 25 clock
+drivers upsized, 92 slew buffers in 195 nets and 90 hold buffers (226
+cells changed and 191 row neighbours, 822 nets touched, 389 wires taken
+off). Its router had not ended when this record was written and stops
+with the session; the next call of ``make LEVEL=rimu_axc THREADS=12 gds`` starts it
 again from the same first round.
 
 Not done in this run
