@@ -972,6 +972,8 @@ module rimu_axc_tb;
 
     `include "rimu_axc_tb_tests.svh"
 
+    // Read the run's arguments
+    bit arguments_read = 0;
     initial begin
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
@@ -983,21 +985,41 @@ module rimu_axc_tb;
         $timeformat(-9, 1, "", 0);
         $display("test %s seed %0d core period %0.5f ns", test_name, seed, core_period);
         case (test_name)
-            "workload": run_workload();
-            "stalls": run_stalls();
-            "unaligned": run_unaligned();
-            "successive": run_successive();
-            "fourthirds": run_four_thirds();
-            "rxreset": run_rx_reset();
-            "corereset": run_core_reset();
-            "regsweep": run_register_sweep();
-            "reconfig": run_reconfigure();
-            "overrun": run_overrun();
-            "drift": run_drift();
-            "ringsize": run_ring_size();
-            default: fail($sformatf("unknown test %s", test_name));
+            "workload", "stalls", "unaligned", "successive", "fourthirds", "rxreset",
+            "corereset", "regsweep", "reconfig", "overrun", "drift", "ringsize": ;
+            default: begin
+                fail($sformatf("unknown test %s", test_name));
+                finish_run();
+            end
         endcase
-        finish_run();
+        arguments_read = 1;
     end
+
+    // Give each test an initial block of its own. Verilator inlines every
+    // task into the process that calls it, and one process for all tests
+    // made a single C++ function that took most of the bench's compile.
+`define RIMU_AXC_TEST(name, run) \
+    initial begin \
+        wait (arguments_read); \
+        if (test_name == name) begin \
+            run; \
+            finish_run(); \
+        end \
+    end
+
+    `RIMU_AXC_TEST("workload", run_workload())
+    `RIMU_AXC_TEST("stalls", run_stalls())
+    `RIMU_AXC_TEST("unaligned", run_unaligned())
+    `RIMU_AXC_TEST("successive", run_successive())
+    `RIMU_AXC_TEST("fourthirds", run_four_thirds())
+    `RIMU_AXC_TEST("rxreset", run_rx_reset())
+    `RIMU_AXC_TEST("corereset", run_core_reset())
+    `RIMU_AXC_TEST("regsweep", run_register_sweep())
+    `RIMU_AXC_TEST("reconfig", run_reconfigure())
+    `RIMU_AXC_TEST("overrun", run_overrun())
+    `RIMU_AXC_TEST("drift", run_drift())
+    `RIMU_AXC_TEST("ringsize", run_ring_size())
+
+`undef RIMU_AXC_TEST
 
 endmodule
