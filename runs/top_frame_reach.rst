@@ -158,6 +158,17 @@ function checks' time, and on the loaded machine the bench check took
 paused strobe only, which every phase uses, and falls back to replacing
 the mark while a configuration change is pending.
 
+Verilator inlines every task into the process that calls it, and the
+bench ran every test from one initial block, so the whole bench became a
+single C++ function. Commit f3341cc gives each test an initial block of
+its own, and the largest file is 1.2 MB. Beside the top's router at 12
+threads, ``signoff run signoff/rimu_axc.toml --only bench -j 3`` took 2
+min 30 s against 44 min 51 s on commit c021267, and the twelve runs print
+the same lines as before. A CI dry run of commit f3341cc (``.ci/run`` in
+a clean clone with an empty HOME, at nice 19 beside the same router)
+passed every check in 32 min 50 s, with the same ten top survivors; the
+CI run of commit c021267 had taken 2 h 37 min.
+
 Weaknesses
 ----------
 
@@ -171,8 +182,9 @@ Weaknesses
   the second, not a second whole window, to keep its run near 6 s; it
   catches the reach and neither hold fault, which the other two phases
   catch.
-- The bench's compile grew by about a fifth in its largest file and is
-  most of the function checks' time (Tests above).
+- The bench's compile grew by about a fifth in its largest file, which
+  made it most of the function checks' time until commit f3341cc split the
+  tests into processes of their own (Tests above).
 
 Top layout of the present RTL
 -----------------------------
