@@ -66,16 +66,17 @@ $(BUILD)/5_3_route.odb: $(BUILD)/5_2_global_route.odb $(STAMPS)/route
 # the routed wires' extraction, on nets that case analysis hid from the
 # earlier repairs too. Every level's final layout comes from this stage.
 # A level with REPAIR_ROUNDS = 2 repairs its first round's route once more.
-# A level with SWAP_STAGE = 1 (the top, two rounds) writes its last round
-# as 5_4_round2, and the threshold-voltage swap (flow/swap.tcl) then writes
-# 5_4_repair from that round's routed database, with no cell added, moved
-# or resized and nothing routed again.
+# A level with SWAP_STAGE = 1 (the top) writes its last round as
+# 5_4_round1 or 5_4_round2, and the threshold-voltage swap (flow/swap.tcl)
+# then writes 5_4_repair from that round's routed database, with no cell
+# added, moved or resized and nothing routed again. The number of rounds
+# picks the targets, so it is no setting of the repair's stamp.
 REPAIR_ROUNDS ?= 1
 # How the second round routes its changes, and its clock slew limit (flow/rimu_axc.repair.tcl)
 REPAIR_ROUND2_REROUTE ?= all
 REPAIR_ROUND2_CLOCK_SLEW_PS ?= 0
 SWAP_STAGE ?= 0
-REPAIR_LAST := $(if $(filter 1,$(SWAP_STAGE)),5_4_round2,5_4_repair)
+REPAIR_LAST := $(if $(filter 1,$(SWAP_STAGE)),5_4_round$(REPAIR_ROUNDS),5_4_repair)
 ifeq ($(REPAIR_ROUNDS),2)
 # The first round, from the probe route, and the second, from the first
 # round's route, each a target of its own, so that a change of the second
@@ -106,7 +107,7 @@ $(BUILD)/$(REPAIR_LAST).odb: $(BUILD)/5_4_round1.odb $(STAMPS)/repair $(STAMPS)/
 else
 $(BUILD)/$(REPAIR_LAST).odb: $(BUILD)/5_3_route.odb $(STAMPS)/repair
 	EXTRACT_INPUT=5_3_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log
-	$(OPENROAD) $(REPAIR_SCRIPT) 2>&1 | tee $(LOGS)/5_4_repair.log
+	REPAIR_OUTPUT=$(REPAIR_LAST) $(OPENROAD) $(REPAIR_SCRIPT) 2>&1 | tee $(LOGS)/$(REPAIR_LAST).log
 endif
 
 ifeq ($(SWAP_STAGE),1)
@@ -115,9 +116,9 @@ SWAP_SETUP_GUARD_PS ?= 5
 SWAP_HOLD_MARGIN_PS ?= 3
 export SWAP_SETUP_MARGIN_PS SWAP_SETUP_GUARD_PS SWAP_HOLD_MARGIN_PS
 $(call stamp,swap,SWAP_SETUP_MARGIN_PS SWAP_SETUP_GUARD_PS SWAP_HOLD_MARGIN_PS,flow/swap.tcl flow/extract.tcl $(LOAD_FILES))
-$(BUILD)/5_4_repair.odb: $(BUILD)/5_4_round2.odb $(STAMPS)/swap
-	EXTRACT_INPUT=5_4_round2 $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_4_round2_extract.log
-	SWAP_INPUT=5_4_round2 $(OPENROAD) flow/swap.tcl 2>&1 | tee $(LOGS)/5_4_swap.log
+$(BUILD)/5_4_repair.odb: $(BUILD)/$(REPAIR_LAST).odb $(STAMPS)/swap
+	EXTRACT_INPUT=$(REPAIR_LAST) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/$(REPAIR_LAST)_extract.log
+	SWAP_INPUT=$(REPAIR_LAST) $(OPENROAD) flow/swap.tcl 2>&1 | tee $(LOGS)/5_4_swap.log
 endif
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/5_4_repair.odb $(STAMPS)/finish

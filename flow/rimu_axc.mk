@@ -79,11 +79,12 @@ GR_LEVEL_SETTINGS := GR_SETUP_PASSES
 # with no pass limit (flow/rimu_axc.repair.tcl).
 export ROUTE_PASSES ?= 1
 ROUTE_SETTINGS := ROUTE_PASSES
-# The post-route repair repairs setup too, with the global route's passes.
-# It runs twice: the second round judges the first round's converged route,
-# since the first round's estimates on the probe route missed sign-off by
-# 42.8 ps of setup and 29.3 ps of hold (flow commit fbef1f6).
-export REPAIR_ROUNDS := 2
+# The post-route repair repairs setup too, with the global route's passes,
+# and routes the whole top again from the guides. A second round on that
+# route (REPAIR_ROUNDS = 2) stopped in its router's third pass on a pin
+# without an access point (DRT-1231) on three layouts running, after one
+# to one and a half hours of routing each time, so the top takes one round.
+export REPAIR_ROUNDS := 1
 # The repair's margins cover what a round loses between its estimate and
 # the routed extraction. On flow commit 1d9fe3f the second round met setup
 # at +2.4 ps and hold at +2.1 ps on its estimates, and its route gave -7.0
@@ -91,15 +92,15 @@ export REPAIR_ROUNDS := 2
 # lost. The margins are those losses and about 5 ps and 2 ps more.
 export REPAIR_SETUP_MARGIN_PS := 15
 export REPAIR_HOLD_MARGIN_PS := 5
-# The second round routes again only the nets that it touches, so that
-# every other net keeps the wire that its repair judged, and it upsizes the
+# A second round routes again only the nets that it touches, so that every
+# other net keeps the wire that its repair judged, and it upsizes the
 # drivers of clock nets over 60 ps at SS on the routed wires, the limit that
 # the clock tree stage meets on the placement's estimate (sign-off's 60 ps
 # at TT, taken at SS)
 REPAIR_ROUND2_REROUTE := touched
 REPAIR_ROUND2_CLOCK_SLEW_PS := 60
-REPAIR_LEVEL_SETTINGS := GR_SETUP_PASSES SETUP_MARGIN_PS REPAIR_ROUNDS REPAIR_SETUP_MARGIN_PS
-# The last setup, hold and slew misses of the second round's route are
+REPAIR_LEVEL_SETTINGS := GR_SETUP_PASSES SETUP_MARGIN_PS REPAIR_SETUP_MARGIN_PS
+# The last setup, hold and slew misses of the last round's route are
 # repaired by threshold-voltage swaps on its routed database (flow/swap.tcl),
 # which move no wire
 SWAP_STAGE := 1

@@ -16,7 +16,7 @@
 # (DRT-1231) on a scan enable net that the repair had not touched. A route
 # from the guides alone starts from pins that no old wire blocks.
 #
-# The top runs the stage twice (REPAIR_ROUNDS in flow/rimu_axc.mk): the
+# With REPAIR_ROUNDS = 2 (flow/rimu_axc.mk) the stage runs twice: the
 # second round judges the first round's converged route, and routes again
 # only what it changes (REPAIR_REROUTE=touched, below). The layout of flow
 # commit fbef1f6, repaired on its probe route alone, met setup and hold on
