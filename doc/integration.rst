@@ -10,9 +10,8 @@ document (Rimu-AXC interface), and the structure and margins in the
 specification (Rimu-AXC specification).
 
 The design is not signed off. The partition passes its whole sign-off run,
-and the top's whole sign-off run is OPEN on setup, hold, slew, clock slew
-and IR drop (Open misses). Every figure in this guide is measured on the
-present layouts of both levels:
+and the top's does not (Open misses, and the README for the present top).
+Every figure in this guide is measured on these layouts:
 
 * The partition at its 58% outline (partition at 58% record, commit
   d417733), rebuilt with the same layout at commit 6c954be. Its whole
@@ -30,18 +29,16 @@ clock slew 240.2 ps at TT, IR drop 1.70%). Its hand-off views were written
 and read back. The pins, outline and placements below are the same in
 both tops, and the timing figures are those of run fbef1f6.
 
-The flow has changed the top three times since run fbef1f6. The top now
-builds its own core grid with M5 straps at a 5.04 um pitch (top power grid
-record, commit 73d32cd), its clock tree stage repairs clock slew at the
-register clock pins (top clock slew record, commit 3c43e97), and its
-post-route repair runs a second round on the first round's converged route
-(record of the top probe route, repair and final route, commit 6186f75).
-No routed layout has these changes yet, so the figures below are those of run
-fbef1f6's layout, and the next top run will replace them. The top's RTL has
-changed since as well, in its window planning and its register port (Rimu-AXC
-interface, Windows and Register access against a reset). Its ports, outline
-and pin placement are unchanged, and every top figure below is of the RTL
-before that change.
+The top's RTL has changed since run fbef1f6, in its window planning, its
+register port and its frame rule (Rimu-AXC interface, Windows and Register
+access against a reset), and so has its flow: its own core grid with M5
+straps at a 5.04 um pitch (top power grid record), clock slew repair in
+the clock tree stage (top clock slew record), and one post-route repair
+round followed by a threshold-voltage swap stage. The top of the present
+RTL built so (run dff419b, record of the frame reach) has the same ports,
+outline and pin placement, and its sign-off figures stand in the README's
+Targets table. The figures below have not been updated to it and remain
+those of run fbef1f6, and ``make handoff`` has not been run on it.
 
 Every view is written by ``make handoff`` from each level's final layout
 into ``build/handoff/rimu_ant/`` and ``build/handoff/rimu_axc/``, and read
@@ -644,8 +641,8 @@ Open misses
 
 The design is not signed off. The partition has no open miss, and the
 top's sign-off levels check passes on the partition's run. On run fbef1f6
-the top's whole sign-off run (commit 225be15) misses the items below, each
-with its cause in ``signoff/pending``. Equivalence, RTL comparison, LVS,
+the top's whole sign-off run (commit 225be15) misses the items below.
+``signoff/pending`` lists the present top's misses with their causes. Equivalence, RTL comparison, LVS,
 DRC, routing and every other applicable check pass.
 
 .. list-table:: Sign-off misses of the top, run fbef1f6

@@ -505,19 +505,20 @@ the clock tree. Area is standard-cell area without taps.
      - 0 markers (round 1)
      - 27,581 (synthesis)
    * - `Frame reach of 32 samples; top of that RTL <top_frame_reach.rst>`_
-     - f34f6b9
+     - 73dd788
      - RTL mend of the frame rule's wait with a failing-then-passing bench
        phase for each of its three faults, function checks pass (bench 20
        of 20, coverage, mutants 26 of 30 and 14 of 20), workload 983 words
-       per 1,000 cycles; top of the new RTL to its global route (-65.1 ps
-       at SS on one endpoint, -70.6 ps at FF, no overflow), probe route,
-       first repair round (+15.3 ps, +5.0 ps on its estimate) and that
+       per 1,000 cycles; top of the new RTL through its first repair
        round's route (0 markers after six passes; -27.9 ps at SS, -20.9
-       ps at FF on its extraction); the second round had not ended; not
-       signed off
-     - -27.9
-     - -96.4
-     - -20.9
+       ps at FF on its extraction); the second round stopped on DRT-1231
+       and the top now takes one round; swap stage (+7.0 ps, -11.4 ps),
+       finish and GDS; whole sign-off SIGNOFF FAIL (25 passed; clocks failed; slack, electrical and goals open), scan shift and
+       area and floorplan targets pass, clock targets and flat func
+       timing miss
+     - +7.0
      - 0
-     - 0 markers (round 1)
-     - 27,622 (synthesis)
+     - -11.4
+     - 0
+     - 0 (sign-off drc)
+     - 8,450 (routed cells)

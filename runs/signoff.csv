@@ -13,18 +13,18 @@ rimu_ant,setup_slack_ns,0.126946
 rimu_ant,synth_cells,27900
 rimu_ant,timed_endpoints,22628
 rimu_ant,wire_length_um,243683
-rimu_axc,bench_cycles,15131
-rimu_axc,bench_words_per_kcycle,1000
-rimu_axc,cell_area_um2,8075
+rimu_axc,bench_cycles,16202
+rimu_axc,bench_words_per_kcycle,983
+rimu_axc,cell_area_um2,8450.1
 rimu_axc,core_area_um2,128580
 rimu_axc,die_area_um2,133136
 rimu_axc,excepted_endpoints,392
 rimu_axc,exceptions,14
-rimu_axc,hold_slack_ns,-0.003727
+rimu_axc,hold_slack_ns,-0.011398
 rimu_axc,max_delays_ns,1.01725
 rimu_axc,period_ns,1.01725
-rimu_axc,power_mw,169.08
-rimu_axc,setup_slack_ns,0.005922
-rimu_axc,synth_cells,33848
-rimu_axc,timed_endpoints,45872
-rimu_axc,wire_length_um,1.03701e+06
+rimu_axc,power_mw,169.512
+rimu_axc,setup_slack_ns,0.006999
+rimu_axc,synth_cells,36362
+rimu_axc,timed_endpoints,47258
+rimu_axc,wire_length_um,1.07201e+06

@@ -262,15 +262,124 @@ The second repair round started from the first round's database at
 ps). Its estimate met +15.5 ps at SS and +5.0 ps at FF with 25 clock
 drivers upsized, 92 slew buffers in 195 nets and 90 hold buffers (226
 cells changed and 191 row neighbours, 822 nets touched, 389 wires taken
-off). Its router had not ended when this record was written and stops
-with the session; the next call of ``make LEVEL=rimu_axc THREADS=12 gds`` starts it
-again from the same first round.
+off). Its router was stopped with the session that started it, and run
+again from the same first round (``make LEVEL=rimu_axc THREADS=12 gds``,
+from 18:58 of the next session, with a bench check and a CI dry run beside
+it for part of the time). Its first two passes took 1 h 04 min and 1 h 03
+min and left 5,406 and 1,935 markers, and its third pass stopped after 7
+minutes::
+
+    [ERROR DRT-1231] Pin u_sched.ring\[8\].u_ring.write_word\[0\]$_SDFF_PN0_/D does not have access point
+    repair: attempt 1 stopped on u_sched.ring\[8\].u_ring.write_word\[0\]$_SDFF_PN0_/D without access (DRT-1231); its net is routed again
+
+The same stop had ended the second rounds of the tops of flow commit
+a42601d and commit 760633d in their third pass. The retry was stopped in
+its first pass, and commit 60328b5 takes the top to one repair round: the
+swap stage reads the first round's routed database. The round's database
+did not change with that commit, so its stamp was set back by hand in the
+build folder rather than the round routed again (the round's script reads
+no ``REPAIR_ROUNDS``, and only a comment of it changed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (finished)
+     - Setup WNS at SS
+     - Hold WNS at FF
+     - Note
+   * - First round's route, extraction
+     - -27.9 ps (TNS -96.4 ps)
+     - -20.9 ps
+     - as above
+   * - Swap stage (21:54)
+     - +7.0 ps
+     - -11.4 ps
+     - 10 setup swaps, 38 of 51 hold swaps and 63 of 127 slew driver
+       swaps kept, 110 cells changed flavour, none added, moved or
+       resized; 7 hold endpoints left whose slower flavours would take
+       setup under the 5 ps guard
+   * - Finish (21:56) and stream (21:59)
+     - +8.5 ps
+     - -11.4 ps
+     - 51,049 standard cells, 16 SRAMs and 4 partitions
+       (``runs/scripts/instance_count.tcl``), 51% utilization
+
+.. figure:: images/rimu_axc_dff419b_6_final.png
+
+   The final top of commit dff419b with fill (``make LEVEL=rimu_axc
+   THREADS=2 PICTURE_STAGE=6_final picture``): partitions (green) flush
+   south, banks (grey) beside them, scheduler and output stage (blue),
+   register file (teal) north of the centre
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/rimu_axc.toml -j 10 --record`` ran on the final top
+at commit 73dd788 from 22:05, with the own top checks beside it at two
+threads each (the commands of ``flow/release.sh``)::
+
+    PASS  bench        20 of 20 items passed, 436 s
+    PASS  mutants      2 of 2 items passed, 951 s
+    PASS  lvs          7 of 7 items passed, 3870 s
+    FAIL  clocks       35 of 40 items passed, 4888 s
+            fail port_skew/func/SS/clk_core: 0.09384 ns (at most 0.050863), u_regfile.access_data[14]$_DFF_P_/CLK at 0.6623, mean 0.5685; 3 of 174 port registers over
+            fail slew/func/TT: 211.4 ps (at most 60), antenna[1].u_writer.merge_valid$_SDFF_PN1_/CLK; 16 of 10290 pins over
+    OPEN  electrical   13 of 19 items passed, 3110 s
+            fail slew/func/SS: 146 pins over; worst place14348/A 0.5568 ns (at most 0.25)
+    OPEN  slack        34 of 36 items passed, 3121 s
+            fail hold/func/FF: -0.011398 ns (at least 0), antenna[3].u_writer.pointer[0].base[5]$_DFF_P_/QN to antenna[3].u_writer.bank[1].address[7]$_DFF_P_/SI; 5 of 23347 endpoints miss
+    PASS  ir           2 of 2 items passed, 6072 s
+    PASS  drc          3 of 3 items passed, 6172 s
+    PASS  routing      6 of 6 items passed, 6844 s
+    figures: ... cell_area_um2=8450.1 wire_length_um=1.072e+06 power_mw=169.51 setup_slack_ns=0.006999 hold_slack_ns=-0.011398 timed_endpoints=47258
+    SIGNOFF FAIL rimu_axc (not signed off): 25 passed; failed: clocks; open: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The port skew at SS and TT failed the run because the pending list of
+that commit named the FF item alone, from the earlier top; the list now
+names port skew at every corner with this layout's figures, and the slew,
+hold and clock slew rows give this layout's figures too. IR drop is 0.89%
+on VDD and 0.91% on VSS. The whole run took 1 h 54 min beside the own
+checks; its bench check took 436 s with the split bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result
+   * - Scan shift (``tests/scan/run.sh rimu_axc``)
+     - PASS, all 17 chains shift all 32,434 flops
+   * - Flat timing, func at SS
+     - FAIL, setup -7.8 ps (TNS -7.8 ps)
+   * - Flat timing, func at FF
+     - FAIL, hold -11.4 ps (TNS -33.5 ps), as sign-off
+   * - Flat timing, shift at SS
+     - PASS
+   * - Flat timing, shift at FF
+     - FAIL, hold -11.4 ps (TNS -33.5 ps), the same scan links
+   * - Area targets
+     - PASS, hold buffers 3.59% (4,167), SLVT 13.25%
+   * - Floorplan targets
+     - PASS, utilization 51.1%, widest plain channel 1.86 um
+   * - Clock targets
+     - FAIL, insertion 731.7 ps at SS (limit 595 ps), skew 185.3 ps at SS
+       and 161.4 ps at FF (limit 100 ps), bank offsets 62.0 ps and 50.8
+       ps off their schedule (limit 20 ps); insertion at FF 524.8 ps
+       passes
+
+The hold misses are five scan links inside a writer
+(``antenna[3].u_writer.pointer[0].base[5]`` QN to
+``antenna[3].u_writer.bank[1].address[7]`` SI at -11.4 ps), which the swap
+stage could not slow without taking setup through the same cells. The
+latest clock pin is ``u_regfile.access_data[12]``, behind the register
+file's access gate, at 728.8 ps at SS already in the clock tree stage's
+report; it sets the insertion and skew misses, and why its branch is so
+late was not read. The flat func setup miss at SS, which sign-off's
+timing by the partition's views meets at +8.5 ps, was not read.
 
 Not done in this run
 --------------------
 
-The second repair round, the swap stage, the finish, the stream, the
-top's whole sign-off run, the flat timing of both modes, the scan shift
-simulation and the own target scripts have not run on the top of this
-RTL. The top's latest whole sign-off figures remain those of flow commit
-21599ac, on the RTL before the window planning mends.
+The second repair round was not finished, so its slew and clock-driver
+repairs are not in this layout. No hold ECO on the five scan links was
+made, the clock tree was not changed for the register file's late branch,
+and ``make handoff`` was not run on this layout.

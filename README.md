@@ -9,7 +9,7 @@ level (`rimu_axc`: 16 `fakeram_256x128` banks, ring writers, read scheduler,
 register port) with one hardened partition (`rimu_ant`: one antenna's
 ingress, FIFO, resampler and packer) placed four times.
 
-![Routed top level around the 58% partition, before fill (top run of flow commit 21599ac, record of that run): partitions (green) flush south, banks (grey) beside them, writers over the partitions, scheduler, output stage and register file north of the centre](runs/images/rimu_axc_21599ac.png)
+![Final top level of commit dff419b with fill (record of the frame reach): partitions (green) flush south, banks (grey) beside them, scheduler and output stage (blue) and register file (teal) north of the centre](runs/images/rimu_axc_dff419b_6_final.png)
 
 Release 1.0 is commit cf35859 (release 1.0 record): `make signoff` from a
 fresh clone rebuilt both levels and gave SIGNOFF PASS for the partition
@@ -21,54 +21,52 @@ sign-off run at the 58% outline gives SIGNOFF PASS with 27 checks passed
 from an empty build folder since, the latest in the top run of the window
 planning mends (record of that run). The top's RTL changed at commit
 760633d and the commits around it (window planning and the register port)
-and at commit dff419b (the frame rule's reach, see Status), and no top of
-the present RTL has been finished or signed off yet: its layout has
-reached its second post-route repair round (record of the frame reach).
-The last top judged by its whole sign-off run is that of flow commit
-21599ac, on the RTL before these changes: SIGNOFF FAIL with 26 checks
-passed, setup met at every corner (+5.9 ps at SS), hold -3.7 ps at FF on
-1 endpoint, clock slew at TT on 6 pins, clk_core port skew at FF (52.1 ps
-against 50.9 ps) and 111 slew pins at SS. The project needs the machine's
-`signoff` command; only its SIGNOFF PASS counts as signed off.
+and at commit dff419b (the frame rule's reach, see Status). The top of
+that RTL was laid out with one post-route repair round and the swap stage
+(flow commit 60328b5) and judged by its whole sign-off run at commit
+73dd788 (record of the frame reach): SIGNOFF FAIL with 25 checks
+passed. Setup is met at every corner (+7.0 ps at SS), and hold misses by
+11.4 ps at FF on five scan links, with 146 slew pins at SS, clock slew at
+TT on 16 pins and clk_core port skew at every corner (93.8 ps at SS
+against 50.9 ps) open; the port skew at SS and TT failed the run, since
+the pending list then named FF alone, and the list now names them all. The project
+needs the machine's `signoff` command; only its SIGNOFF PASS counts as
+signed off.
 
 ## Targets
 
 Each figure names the run that gave it. The runs, with their commits, are
-listed in [runs/README.rst](runs/README.rst). "Run fbef1f6" is the top
-routed by the flow of commit fbef1f6 on the final partition's views, its
-final layout judged by its whole sign-off run and the own target scripts
-(record of the top probe route, repair and final route). "Run 9343ef1" is
-the top of commit 9343ef1 after its clock tree stage on placement
-estimates, on the placement before the scan ports' outside budget (record
-of the top clock tree on fast buffers). "Earlier top" is the routed
-top of flow commit 65617ec (top routing record); "trial 5" is the top of the
-present floorplan after its clock tree, on placement estimates and the
-views of the signed-off partition (top floorplan trials, flow of commit
-c1da5c4 with the merge fence that the flow now takes).
+listed in [runs/README.rst](runs/README.rst). "Run dff419b" is the top of
+commit dff419b, built by the flow of commit 60328b5 on the signed-off
+partition's views, its final layout judged by its whole sign-off run at
+commit 73dd788 and the own target scripts (record of the frame reach).
+"Run fbef1f6" is the top of the RTL before the window planning mends,
+judged the same way (record of the top probe route, repair and final
+route).
 
 | Target | Limit | Partition (partition at 58%, d417733) | Top |
 |---|---|---|---|
-| Setup, sign-off, every mode and corner | no negative slack | +126.9 ps at SS (sign-off) | run fbef1f6 -42.8 ps at SS on 33 endpoints (sign-off, miss), -55.6 ps at SS flat (miss); earlier top -100.1 ps at SS (sign-off, miss) |
-| Hold, sign-off, every mode and corner | no negative slack | +2.0 ps at FF (sign-off) | run fbef1f6 -29.3 ps at FF on 80 endpoints, -16.9 ps at TT (sign-off, miss), -66.7 ps at FF flat (miss); earlier top -74.9 ps at FF (sign-off, miss) |
+| Setup, sign-off, every mode and corner | no negative slack | +126.9 ps at SS (sign-off) | run dff419b +7.0 ps at SS (sign-off), -7.8 ps at SS flat in func (miss, not read); run fbef1f6 -42.8 ps at SS (sign-off, miss) |
+| Hold, sign-off, every mode and corner | no negative slack | +2.0 ps at FF (sign-off) | run dff419b -11.4 ps at FF on 5 scan links (sign-off and flat in both modes, miss); run fbef1f6 -29.3 ps at FF (sign-off, miss) |
 | Partition throughput | at least 500 samples per 1,000 cycles | 500 (sign-off bench) | |
 | Output throughput | at least 1,000 words per 1,000 cycles | | 983 (top bench `test=workload` at commit f34f6b9, 36 of 48 windows starting inside a word; miss, see Status) |
 | Cells after synthesis | planned 29,000 and 34,000 (specification, Size) | 27,900 | 36,382 with the 20 macros, 27,622.0 um2 (top synthesis of commit dff419b, 7.0% over the plan; 35,562 at commit 760633d and 33,860 before the window planning mends, record of the frame reach and top units record) |
-| Utilization | 58% and 52% (+- 3) | 58.2% routed | run fbef1f6 50.8% routed; earlier top 49.7% routed |
-| Plain channels | at most 12 um | none | run fbef1f6 widest 1.86 um routed |
-| Outline | die 8,150 to 9,050 um2 and 124,000 to 135,000 um2 | 130.032 x 66.150 um, 8,601.6 um2 | 913.140 x 145.800 um, 133,136 um2 (fixed in the flow, trials 1 to 5); earlier top 888.9 x 145.8 um |
-| SLVT share | at most 35% of cells | 5.74% routed | run fbef1f6 12.23% routed |
-| clk_core insertion delay | 350 ps in the partition, 595 ps to any sink | 303.5 ps at SS, 184.5 ps at FF | run fbef1f6 644.0 ps at SS (miss, at a writer's event-loss register), 458.0 ps at FF, routed; run 9343ef1 617.2 ps at SS (miss) after the tree |
-| Skew | 100 ps outside scheduled offsets | 42.2 ps at SS, 34.2 ps at FF | run fbef1f6 114.4 ps at SS, 109.0 ps at FF (misses), routed; run 9343ef1 73.3 ps at SS, 75.6 ps at FF after the tree |
-| Offsets | at most 150 ps, within 20 ps of schedule | none scheduled | banks -45 ps at SS, -25 ps at FF: run fbef1f6 32.7 and 20.3 ps off (misses), routed; run 9343ef1 within 17.7 and 13.7 ps after the tree |
-| Hold buffers | under 8% and 10% of cell area | 5.03% (3,265 buffers) | run fbef1f6 4.08% (4,508 buffers) routed; earlier top 10.23% (11,909, miss) |
-| IR drop | 1.5% per level | 0.33% on VDD and VSS (sign-off's ir check, 2.33 mV) | run fbef1f6 1.70% on VDD (sign-off, miss), grid fed at every top strap; earlier top 0.89% |
+| Utilization | 58% and 52% (+- 3) | 58.2% routed | run dff419b 51.1% routed |
+| Plain channels | at most 12 um | none | run dff419b widest 1.86 um routed |
+| Outline | die 8,150 to 9,050 um2 and 124,000 to 135,000 um2 | 130.032 x 66.150 um, 8,601.6 um2 | 913.140 x 145.800 um, 133,136 um2 (fixed in the flow, trials 1 to 5) |
+| SLVT share | at most 35% of cells | 5.74% routed | run dff419b 13.25% routed |
+| clk_core insertion delay | 350 ps in the partition, 595 ps to any sink | 303.5 ps at SS, 184.5 ps at FF | run dff419b 731.7 ps at SS (miss, at `u_regfile.access_data[12]` behind the register file's access gate), 524.8 ps at FF, routed; run fbef1f6 644.0 ps at SS (miss) |
+| Skew | 100 ps outside scheduled offsets | 42.2 ps at SS, 34.2 ps at FF | run dff419b 185.3 ps at SS, 161.4 ps at FF (misses, the same register), routed; run fbef1f6 114.4 ps at SS (miss) |
+| Offsets | at most 150 ps, within 20 ps of schedule | none scheduled | banks -45 ps at SS, -25 ps at FF: run dff419b 62.0 and 50.8 ps off (misses), routed |
+| Hold buffers | under 8% and 10% of cell area | 5.03% (3,265 buffers) | run dff419b 3.59% (4,167 buffers) routed |
+| IR drop | 1.5% per level | 0.33% on VDD and VSS (sign-off's ir check, 2.33 mV) | run dff419b 0.89% on VDD and 0.91% on VSS (sign-off's ir check); run fbef1f6 1.70% on VDD (sign-off, miss) |
 | Grant to beat | exactly 5 cycles | | assertion passes in every top bench run |
 
 Placed instances, without fill and tap cells: 31,868 in each partition
-(partition at 58%) and 48,231 standard cells, 16 SRAMs and 4 partitions in
-the top of run fbef1f6, so 175,719 cells and SRAMs in all with this
+(partition at 58%) and 51,049 standard cells, 16 SRAMs and 4 partitions in
+the top of run dff419b, so 178,537 cells and SRAMs in all with this
 partition in each of its four places (`runs/scripts/instance_count.tcl` on
-each final layout; the earlier top had 56,330 standard cells). With fill and tap cells a partition holds 155,550.
+each final layout). With fill and tap cells a partition holds 155,550.
 
 ## Status
 
@@ -116,31 +114,31 @@ Closed, each by the runs named in the records:
 
 Open at the top:
 
-- No finished top of the present RTL (commit dff419b). Its layout at 12
-  threads (record of the frame reach) reached its global route with no
-  overflow, setup at -65.1 ps at SS on one endpoint (`scan_in[2]` into
-  `u_ant2`, behind a net with 1,017.6 ps of slew on the estimate) and
-  hold at -70.6 ps at FF ahead of the post-route repair. Its probe route
-  gave -30.2 ps and -91.7 ps on its extraction, and its first repair
-  round met +15.3 ps and +5.0 ps on its estimate with 945 slew and 890
-  hold buffers. That round's route of the whole top converged to 0
-  markers in six passes (2 h 21 min) at -27.9 ps of setup at SS and
-  -20.9 ps of hold at FF on its extraction. The second round had started
-  and not ended at this writing; it, the swap, finish, sign-off, flat
-  timing of both modes, scan shift and own target checks have not run on
-  it. The layout needs no ECO script or metal patch, and the tree holds
+- The top of the present RTL (run dff419b, record of the frame reach)
+  gives SIGNOFF FAIL with 25 checks passed on its whole sign-off run;
+  equiv, rtl, lvs, drc, routing, ir, levels and the function checks pass.
+  Its one repair round's route converged to 0 markers in six passes at -27.9 ps of setup at SS
+  and -20.9 ps of hold at FF on its extraction, and the swap stage took
+  them to +7.0 ps and -11.4 ps with 110 cells changed in flavour and no
+  wire moved. Open: hold at FF on five scan links inside a writer, which
+  no swap could slow without taking setup; 146 slew pins at SS (worst
+  0.557 ns); clock slew at TT on 16 pins (211.4 ps); clk_core port skew
+  at every corner (93.8 ps at SS) and the clock targets (insertion 731.7
+  ps at SS, skew 185.3 ps, bank offsets 62.0 ps off), all set by the
+  register file's access gate branch, which is late from the clock tree
+  stage on and whose cause was not read. Scan shift passes all 17 chains
+  (32,434 flops), and the area and floorplan targets pass. Flat timing
+  passes the shift mode at SS and misses setup in func at SS (-7.8 ps,
+  not read; sign-off's timing by the partition's views meets it) and hold
+  at FF in both modes (-11.4 ps, the same scan links). No hold ECO was
+  made, and the layout needs no ECO script or metal patch; the tree holds
   none.
-- The top of commit 760633d, the RTL before the reach mend, reached the
-  route of its second repair round (record of the window planning and
-  register port mends): its first round's route converged to 0 markers
-  in seven passes (2 h 32 min at 13 threads) at -38.2 ps of setup at SS
-  and -13.8 ps of hold at FF on its extraction, and the second round
-  stopped in its router on a pin without an access point (DRT-1231) on a
-  net that it had not changed; its router passed over the whole top at
-  about 41 minutes a pass for 883 touched nets. A trial of the swap stage
-  on the first round's route met setup (+6.5 ps at SS) and left hold at
-  -1.4 ps at FF and 99 slew pins over 250 ps (worst 677.9 ps), with 107
-  cells swapped and no wire moved; it was not finished or signed off.
+- The second post-route repair round (`REPAIR_ROUNDS=2`) stopped in its
+  router's third pass on a pin without an access point (DRT-1231) on the
+  tops of flow commit a42601d, commit 760633d and commit dff419b, after
+  one to one and a half hours a pass, so the top now takes one round
+  (flow commit 60328b5). Its slew and clock-driver repairs are therefore
+  not in the present layout.
 - Output throughput: the top bench's workload now starts windows inside a
   word on every ring (prefixes 9 and 73, advance 0 to 3), and gives 983
   words per 1,000 cycles with 36 of 48 windows starting inside a word in
@@ -154,12 +152,12 @@ Open at the top:
   their windows together leave the last one waiting up to 73 words for its
   next window's first word. The bench's round-robin gap check judges gaps
   inside windows only for that reason.
-- Flat timing of the shift mode now times the registers behind clock gates
+- Flat timing of the shift mode times the registers behind clock gates
   (`make flat` reads run-time copies of the kit's clock-gate Liberty, and
   the integration guide says how to time the delivered shift constraints).
   The flat shift results of the earlier layouts below were made without
-  them and timed only the ungated registers. No layout has been timed flat
-  with the mended script.
+  them and timed only the ungated registers; run dff419b is the first
+  layout timed flat with them.
 
 Earlier tops, all of the RTL before the window planning and register port
 mends (record of the top run of flow commit 1d9fe3f, record of the top
