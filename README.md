@@ -293,8 +293,8 @@ reset simulation, the flat timing check on a clock-gated register pair,
 `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the partition flow through global placement with its constraint and
 floorplan checks, the partition's views, and `signoff run --early` at both
-levels. A dry run of commit f3341cc from a clean clone with an empty
-HOME took 33 minutes on 15 cores beside a top route at 12 threads.
+levels. A dry run of commit 166124f from a clean clone with an empty
+HOME took 22 minutes on 15 cores with nothing else running.
 
 | Command | What it builds |
 |---|---|
