@@ -397,7 +397,8 @@ listed fields read as zero, and writes to them are ignored.
    * - 0x010C + 32r
      - ``RING_PREFIX[r]``
      - RW
-     - 11:0 normal prefix length, 27:16 long prefix length, in samples
+     - 11:0 normal prefix length, 27:16 long prefix length, in samples,
+       the long prefix at least the normal prefix
      - 9, 10
    * - 0x0110 + 32r
      - ``RING_ADVANCE[r]``
@@ -469,10 +470,9 @@ at or beyond ``A' + P_normal - V - 32`` is instead window 0 of the new
 frame. A mark after the last sample of a window and up to 32 samples after
 the next old symbol start (``32 + P_long - P_normal`` for a symbol with the
 long prefix) therefore makes that symbol's window window 0, which starts
-after the window before it while ``P_long`` is at least ``V``, so that no
-sample goes out twice. When frames are a whole number of
-long-prefix periods long and ``P_long`` is at least ``P_normal - 32``, no
-window moves. A later mark replaces one that the ring has not reached yet.
+after the window before it, so that no sample goes out twice. When frames
+are a whole number of long-prefix periods long, no window moves. A later
+mark replaces one that the ring has not reached yet.
 A mark inside a window, after the wait below, applies to the next window;
 window 0 can then start before the end of the window just sent, whose
 samples from there on go out twice.
