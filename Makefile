@@ -41,8 +41,9 @@ LOAD_FILES := flow/libraries.tcl flow/load.tcl
 SDC_FILES := constraints/$(DESIGN).func.sdc
 
 $(call stamp,synth,$(SYNTH_SETTINGS),flow/synth.tcl flow/libraries.tcl $(RTL_FILES))
-$(call stamp,floorplan,$(FLOORPLAN_SETTINGS),flow/floorplan.tcl flow/$(DESIGN).pins.tcl $(LOAD_FILES))
-$(call stamp,pdn,$(PDN_SETTINGS),flow/pdn.tcl $(LOAD_FILES))
+# A level's own macro placement and grid scripts count where they exist
+$(call stamp,floorplan,$(FLOORPLAN_SETTINGS),flow/floorplan.tcl flow/$(DESIGN).pins.tcl flow/$(DESIGN).macros.tcl $(LOAD_FILES))
+$(call stamp,pdn,$(PDN_SETTINGS),flow/pdn.tcl flow/$(DESIGN).pdn.tcl $(LOAD_FILES))
 # A level may have a global placement script of its own
 GP_SCRIPT := $(firstword $(wildcard flow/$(DESIGN).global_place.tcl) flow/global_place.tcl)
 $(call stamp,global_place,$(PLACE_SETTINGS),$(GP_SCRIPT) $(LOAD_FILES) $(SDC_FILES))

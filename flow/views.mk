@@ -7,7 +7,11 @@ PARTITION_VIEWS := $(PARTITION_BUILD)/views/$(PARTITION).lef \
     $(PARTITION_BUILD)/views/$(PARTITION)_ff.lib
 # Take the routed partition where it exists, with its layout as a view too
 VIEW_SOURCE := $(firstword $(wildcard $(PARTITION_BUILD)/6_final.odb) $(PARTITION_BUILD)/4_place.odb)
-VIEW_INPUTS := $(VIEW_SOURCE) flow/views.tcl constraints/$(PARTITION).views.sdc $(LOAD_FILES)
+# Stamp the view scripts by content, in the partition's build folder from
+# either level, so that a fresh checkout writes no view again
+VIEW_STAMP := $(PARTITION_BUILD)/stamps/view_scripts
+$(shell printf '' | sh flow/stamp.sh $(VIEW_STAMP) flow/views.tcl constraints/$(PARTITION).views.sdc $(LOAD_FILES))
+VIEW_INPUTS := $(VIEW_SOURCE) $(VIEW_STAMP)
 ifneq ($(wildcard $(PARTITION_BUILD)/6_final.odb),)
 PARTITION_VIEWS += $(PARTITION_BUILD)/views/$(PARTITION).gds
 endif
@@ -41,11 +45,10 @@ views: $(PARTITION_VIEWS)
 $(PARTITION_VIEWS) &: $(VIEW_INPUTS)
 	env $(addprefix -u ,$(LEVEL_VARIABLES)) $(MAKE) LEVEL=$(PARTITION) views
 
-# Rebuild the top's stages when the views' content changes, and on changes
-# to its own hooks. The stamp is taken as make starts, so views that one
-# call rewrites reach the top's stamp in the next call.
+# Rebuild the top's stages when the views' content changes. The stamp is
+# taken as make starts, so views that one call rewrites reach the top's
+# stamp in the next call.
 $(call stamp,views,,$(PARTITION_VIEWS))
-$(BUILD)/2_floorplan.odb: $(STAMPS)/views $(wildcard flow/$(DESIGN).macros.tcl) | $(PARTITION_VIEWS)
-$(BUILD)/3_pdn.odb: $(wildcard flow/$(DESIGN).pdn.tcl)
+$(BUILD)/2_floorplan.odb: $(STAMPS)/views | $(PARTITION_VIEWS)
 
 endif
