@@ -9,13 +9,21 @@ LEVEL ?= rimu_ant
 THREADS ?= 4
 TRIAL_CELLS ?= 8 9 10
 
-# Keep the names that the level's settings bring, so that a call of another
-# level's make from here runs with that level's own settings alone
-VARIABLES_BEFORE_LEVEL := $(.VARIABLES)
 include flow/$(LEVEL).mk
-LEVEL_VARIABLES := $(filter-out $(VARIABLES_BEFORE_LEVEL) VARIABLES_BEFORE_LEVEL,$(.VARIABLES))
 
 export LEVEL THREADS
+
+# A call of another level's make, or of the release script, starts from the
+# environment that this make was started with: make exports a level's
+# settings, and the other level would take them wherever its own files give
+# only a default (a ?= line). CLEAN_ENV takes out every name that this
+# make's files set, listed when the recipe runs, so that the files read
+# after this line count too. Names from the command line (THREADS=N) still
+# pass on.
+MAKE_OWN_KEEP := SHELL .SHELLFLAGS MAKEFLAGS MFLAGS MAKELEVEL MAKEFILES
+OWN_VARIABLES = $(filter-out $(MAKE_OWN_KEEP),$(foreach name,$(.VARIABLES),$(if $(filter file override,$(origin $(name))),$(name))))
+CLEAN_ENV = env $(addprefix -u ,$(OWN_VARIABLES))
+
 export TMPDIR := /tmp
 # A trial of a level's later stages can run in a folder of its own
 BUILD_ROOT ?= build

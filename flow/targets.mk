@@ -102,6 +102,6 @@ else
 
 # Time with the top's settings, which name its macros
 flat flat-all:
-	$(MAKE) --no-print-directory LEVEL=$(FLAT_TOP) $@
+	$(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=$(FLAT_TOP) $@
 
 endif

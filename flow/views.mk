@@ -39,11 +39,12 @@ else
 
 views: $(PARTITION_VIEWS)
 
-# Build the views with the partition's own settings. The top's exported
-# settings are taken out of the call's environment, since the partition's
-# defaults (REPAIR_ROUNDS, the repair margins) would otherwise take them.
+# Build the views with the partition's own settings. The top's settings
+# are taken out of the call's environment (CLEAN_ENV in the Makefile), since
+# the partition's defaults (the repair margins) would otherwise take them
+# and its layout would be built again from the stage that reads them.
 $(PARTITION_VIEWS) &: $(VIEW_INPUTS)
-	env $(addprefix -u ,$(LEVEL_VARIABLES)) $(MAKE) LEVEL=$(PARTITION) views
+	$(CLEAN_ENV) $(MAKE) LEVEL=$(PARTITION) views
 
 # Rebuild the top's stages when the views' content changes. The stamp is
 # taken as make starts, so views that one call rewrites reach the top's

@@ -290,6 +290,8 @@ ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 The test command is `make ci`. It runs the model tests, the four-state
 reset simulation, the flat timing check on a clock-gated register pair,
+the check that the top's make builds nothing of the partition again when
+it is called from the partition's make (as `make signoff` calls it),
 `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the partition flow through global placement with its constraint and
 floorplan checks, the partition's views, and `signoff run --early` at both
@@ -319,6 +321,7 @@ HOME took 22 minutes on 15 cores with nothing else running.
 | `make flat MODE=... CORNER=...` | flat timing of the top with the partition's netlist and parasitics in every copy |
 | `bash tests/scan/run.sh` | scan shift through every chain of the partition's netlist; `LEVEL=rimu_axc` for the top's, with the partition in every copy |
 | `bash tests/fourstate/run.sh` | four-state simulation after reset |
+| `bash tests/level_env/run.sh` | dry runs of the top's build on a copy of the flow and a stand-in partition build, from a shell and from a recipe of the partition's make; it fails when a stage of the partition would run again |
 | `bash tests/flat/run.sh` | flat timing of a register behind a clock gate in the shift mode, which must fail with the kit's clock-gate Liberty and pass with the mended copies |
 
 ## Documents
