@@ -61,6 +61,7 @@ $(BUILD)/5_2_global_route.odb: $(BUILD)/5_1_cts.odb $(STAMPS)/global_route
 
 $(BUILD)/5_3_route.odb: $(BUILD)/5_2_global_route.odb $(STAMPS)/route
 	$(OPENROAD) $(ROUTE_SCRIPT) 2>&1 | tee $(LOGS)/5_3_route.log
+	rm -f $(BUILD)/5_4_*_access.txt
 
 # Repair what routing left of slew, capacitance, fanout and hold, judged on
 # the routed wires' extraction, on nets that case analysis hid from the
@@ -105,9 +106,20 @@ $(BUILD)/$(REPAIR_LAST).odb: $(BUILD)/5_4_round1.odb $(STAMPS)/repair $(STAMPS)/
 	    echo "$$pin" >> $(BUILD)/$(REPAIR_LAST)_access.txt; \
 	done; exit 1
 else
+# One round. Where its router stops on a pin without an access point, the
+# round runs again in the same way, at most three times, with that pin's
+# net routed again too. The list of such pins belongs to the route, which
+# empties it.
 $(BUILD)/$(REPAIR_LAST).odb: $(BUILD)/5_3_route.odb $(STAMPS)/repair
 	EXTRACT_INPUT=5_3_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log
-	REPAIR_OUTPUT=$(REPAIR_LAST) $(OPENROAD) $(REPAIR_SCRIPT) 2>&1 | tee $(LOGS)/$(REPAIR_LAST).log
+	for attempt in 1 2 3; do \
+	    if REPAIR_OUTPUT=$(REPAIR_LAST) $(OPENROAD) $(REPAIR_SCRIPT) 2>&1 | tee $(LOGS)/$(REPAIR_LAST).log; then exit 0; fi; \
+	    cp $(LOGS)/$(REPAIR_LAST).log $(LOGS)/$(REPAIR_LAST)_attempt$$attempt.log; \
+	    pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/$(REPAIR_LAST).log | tail -n 1); \
+	    if [ -z "$$pin" ]; then exit 1; fi; \
+	    echo "repair: attempt $$attempt stopped on $$pin without access (DRT-1231); its net is routed again"; \
+	    echo "$$pin" >> $(BUILD)/$(REPAIR_LAST)_access.txt; \
+	done; exit 1
 endif
 
 ifeq ($(SWAP_STAGE),1)

@@ -73,6 +73,37 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
+# Pins on which an earlier attempt of this stage stopped without an access
+# point (DRT-1231), one a line, as the stage's recipe collects them from the
+# router's error: their nets' wires are taken off too. The partition's
+# repair of flow commit 5c2efe8 stopped so in its router's second pass, on
+# a register's data input, with 13 nets touched.
+set access_file $build/5_4_repair_access.txt
+if {[file exists $access_file]} {
+    set channel [open $access_file]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    foreach line $lines {
+        # The router prints the name as the database holds it, with its
+        # brackets escaped
+        set pin [string trim $line]
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            puts "Error: repair: no cell for the pin $pin in $access_file"
+            exit 1
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            puts "Error: repair: no net on the pin $pin in $access_file"
+            exit 1
+        }
+        set net [$iterm getNet]
+        dict set touched [$net getName] $net
+        puts "Repair: pin $pin without access in an earlier attempt, net [$net getName] touched"
+    }
+}
+
 set wires 0
 dict for {name net} $touched {
     set wire [$net getWire]

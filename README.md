@@ -311,7 +311,7 @@ HOME took 22 minutes on 15 cores with nothing else running.
 | `make LEVEL=rimu_axc ROUTE_PASSES=N route` | the top's probe route of N router passes (1 by default, 0 for no limit); its repair stage routes the whole top again with no limit |
 | `make LEVEL=... BUILD_ROOT=DIR ...` | the stages in a folder of their own under DIR, for a trial |
 | `make LEVEL=... tcl TCL=script` | an OpenROAD script of your own in the level's settings, with no stage built |
-| `make LEVEL=... repair` | the slew, capacitance and hold repair on the extracted route, a stage of every level's default chain before the fill; at the top one round that routes the whole top again from its guides, writing `5_4_round1`, then a threshold-voltage swap on that routed database (`flow/swap.tcl`: setup, hold to a 3 ps margin and slew, with no wire moved); `REPAIR_ROUNDS=2` adds a second round that routes again only the nets of the cells it changes and of their row neighbours, with the drivers of clock nets over 60 ps at SS upsized, and runs again, at most three times, with the net of a pin that the router finds without an access point |
+| `make LEVEL=... repair` | the slew, capacitance and hold repair on the extracted route, a stage of every level's default chain before the fill, which runs again, at most three times, with the net of a pin that its router finds without an access point; at the top one round that routes the whole top again from its guides, writing `5_4_round1`, then a threshold-voltage swap on that routed database (`flow/swap.tcl`: setup, hold to a 3 ps margin and slew, with no wire moved); `REPAIR_ROUNDS=2` adds a second round that routes again only the nets of the cells it changes and of their row neighbours, with the drivers of clock nets over 60 ps at SS upsized, and runs again in the same way |
 | `make LEVEL=... layout-picture` | a picture of the streamed layout into `runs/images/` (of a GDS that exists; it builds nothing) |
 | `make trial` | trial synthesis of the partition at 8, 9 and 10 systolic cells |
 | `make LEVEL=... picture PICTURE_STAGE=...` | the layout picture of a built stage into `runs/images/` (it builds nothing) |
