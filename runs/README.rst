@@ -522,3 +522,18 @@ the clock tree. Area is standard-cell area without taps.
      - 0
      - 0 (sign-off drc)
      - 8,450 (routed cells)
+   * - `make signoff of commit 05ddf2b <release_check_05ddf2b.rst>`_
+     - 05ddf2b
+     - dry runs of the top's build from a shell and from a recipe of the
+       partition's make (the second fails on commit 92d6de6's files and
+       passes on commit 5c2efe8); partition from an empty build folder,
+       its repair stage run again once on DRT-1231; make signoff from a
+       fresh clone: partition checks and SIGNOFF PASS (26 passed, lock not
+       applicable in that clone) on the GDS that the top reads; the top's
+       build stopped before its sign-off run
+     - +120.6
+     - 0
+     - +4.2
+     - 0
+     - 0 markers
+     - 4,733.3 (sign-off)

@@ -1,18 +1,18 @@
 name,figure,value
 rimu_ant,bench_samples_per_kcycle,500
-rimu_ant,cell_area_um2,4734.32
+rimu_ant,cell_area_um2,4733.29
 rimu_ant,core_area_um2,8182.53
 rimu_ant,die_area_um2,8601.62
 rimu_ant,excepted_endpoints,268
 rimu_ant,exceptions,14
-rimu_ant,hold_slack_ns,0.002023
+rimu_ant,hold_slack_ns,0.004166
 rimu_ant,max_delays_ns,1.51725
 rimu_ant,period_ns,1.01725
-rimu_ant,power_mw,12.7953
-rimu_ant,setup_slack_ns,0.126946
+rimu_ant,power_mw,12.7949
+rimu_ant,setup_slack_ns,0.120611
 rimu_ant,synth_cells,27900
 rimu_ant,timed_endpoints,22628
-rimu_ant,wire_length_um,243683
+rimu_ant,wire_length_um,243881
 rimu_axc,bench_cycles,16202
 rimu_axc,bench_words_per_kcycle,983
 rimu_axc,cell_area_um2,8450.1

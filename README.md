@@ -18,8 +18,10 @@ and SIGNOFF OPEN for the top.
 The design is **not signed off**. The partition `rimu_ant` is: its whole
 sign-off run at the 58% outline gives SIGNOFF PASS with 27 checks passed
 (partition at 58% record, commit d417733), and so does each rebuild of it
-from an empty build folder since, the latest in the top run of the window
-planning mends (record of that run). The top's RTL changed at commit
+from an empty build folder since, the latest in `make signoff` of commit
+05ddf2b (record of that run; 26 passed there, the lock check having no
+locked copies to compare in that clone), whose layout gives +120.6 ps of
+setup at SS and +4.2 ps of hold at FF. The top's RTL changed at commit
 760633d and the commits around it (window planning and the register port)
 and at commit dff419b (the frame rule's reach, see Status). The top of
 that RTL was laid out with one post-route repair round and the swap stage
@@ -100,7 +102,11 @@ Closed, each by the runs named in the records:
   route). `make signoff` ran once, from a fresh clone of commit cf35859
   (release 1.0 record): both levels built, 11 of 17 checks passed, and the
   top's sign-off run, flat timing and clock targets failed as listed
-  below; `make handoff` then wrote and read back every view.
+  below; `make handoff` then wrote and read back every view. It ran again
+  from a fresh clone of commit 05ddf2b (record of that run): the
+  partition's checks and its SIGNOFF PASS on the GDS that the top reads,
+  and the top's build was stopped in its global route, so the top's
+  checks of that call did not run.
 - The partition at its 58% outline: routed clean, repaired, SIGNOFF PASS,
   every own target met (utilization, channels, skew, insertion, hold
   buffers, SLVT) and its scan shift simulation passes both chains.
@@ -133,6 +139,12 @@ Open at the top:
   at FF in both modes (-11.4 ps, the same scan links). No hold ECO was
   made, and the layout needs no ECO script or metal patch; the tree holds
   none.
+- The top's levels item under `make signoff` is not yet judged on the
+  present flow: no `make signoff` has run to its end since commit
+  5c2efe8, which keeps each level's settings out of the other level's
+  make. In the one call since (record of `make signoff` of commit
+  05ddf2b), the partition's SIGNOFF PASS names the GDS that the top reads,
+  and the top's build was stopped before its sign-off run.
 - The second post-route repair round (`REPAIR_ROUNDS=2`) stopped in its
   router's third pass on a pin without an access point (DRT-1231) on the
   tops of flow commit a42601d, commit 760633d and commit dff419b, after
