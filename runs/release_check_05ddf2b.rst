@@ -98,7 +98,9 @@ same as before the release started, byte for byte.
 Not run
 -------
 
-The top's build (10 threads) was stopped with the session's runs in its
-global route, after its clock tree stage (-14.7 ps at SS, +8.3 ps at FF).
-The top's sign-off run, its own checks and so the levels item of a whole
-``make signoff`` were not run in this session.
+The release run was stopped in the top's global route (10 threads), in
+the router's extra iteration 26 of 50 for overflow, after its clock tree
+stage (-14.7 ps at SS, +8.3 ps at FF), since the top's route and sign-off
+run would not have ended within the session. The top's sign-off run, its
+own checks and so the levels item of a whole ``make signoff`` were not
+run, and the release summary was not written.
