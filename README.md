@@ -143,8 +143,9 @@ Open at the top:
   present flow: no `make signoff` has run to its end since commit
   5c2efe8, which keeps each level's settings out of the other level's
   make. In the one call since (record of `make signoff` of commit
-  05ddf2b), the partition's SIGNOFF PASS names the GDS that the top reads,
-  and the top's build was stopped in its global route, before its sign-off run.
+  05ddf2b), the partition's SIGNOFF PASS names the GDS that the top
+  reads, and the top's build was stopped in its global route, before its
+  sign-off run.
 - The second post-route repair round (`REPAIR_ROUNDS=2`) stopped in its
   router's third pass on a pin without an access point (DRT-1231) on the
   tops of flow commit a42601d, commit 760633d and commit dff419b, after
